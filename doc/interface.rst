@@ -1,0 +1,355 @@
+=========
+Interface
+=========
+
+This is what the ``pnc`` block shows at its ports and in its ring registers.
+It is written to verify from: every rule that a testbench needs is here or in
+the design specification (``doc/plan.rst``), once.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Edge
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - north
+     -
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - north
+     - async
+     - core reset, active low, asserted asynchronously
+   * - ``adv_en``
+     - in
+     - north
+     - clk
+     - advance enable; input delay 490 ps
+   * - ``sym_in[255:0]``
+     - in
+     - west
+     - clk
+     - 16 symbols, lane L at [16L+15:16L], I in the upper byte; lane 0 at
+       the south end; input delay 400 ps
+   * - ``sym_out[255:0]``
+     - out
+     - east
+     - clk
+     - 16 derotated symbols, same lane order; output delay 355 ps
+   * - ``ring_clk``
+     - in
+     - north
+     -
+     - ring clock, 200 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - north
+     - async
+     - ring reset, active low, asserted asynchronously
+   * - ``ring_in_valid``, ``ring_in_data[47:0]``
+     - in
+     - north
+     - ring_clk
+     - incoming flit; input delay 2.0 ns
+   * - ``ring_out_valid``, ``ring_out_data[47:0]``
+     - out
+     - north
+     - ring_clk
+     - outgoing flit; output delay 2.0 ns, 10 fF load
+   * - ``ring_node_id[5:0]``
+     - in
+     - north
+     - static
+     - node number, a strap tied at the hub top; must not change while
+       either reset is released
+   * - ``scan_en``
+     - in
+     - south
+     - static
+     - scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - south
+     - static
+     - 1 in scan test, where the reset pins bypass the synchronizers
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - south
+     - clk, ring_clk
+     - scan chains 0 to 6 on ``clk``, 7 on ``ring_clk``; ``scan_out`` is 0
+       in functional mode
+
+Symbol ports
+------------
+
+``adv_en`` is sampled at every ``clk`` edge. A cycle that follows a cycle
+with ``adv_en`` high is an enabled cycle, and the edge that ends it is a step.
+At each step the block takes ``sym_in`` and changes ``sym_out``; between steps
+``sym_out`` holds. So a neighbour built alike, which samples ``sym_out`` at its
+own steps, stays in lock-step with the block through any pattern of gaps.
+
+The symbol vector taken at step n leaves at step n + D + 6, where D is the
+applied delay (default 24). Output is zero until the first symbol that has
+passed the delay line since the core's reset state ended, and also for any
+symbol read from a delay-line word not written since then.
+
+While the core is in its reset state (``rst_n`` low, and afterwards until its
+configuration has been loaded), ``adv_en`` is ignored and ``sym_out`` is zero
+after the first edge.
+
+Ring
+====
+
+The ring is one daisy chain through the hub; this block is one node of it.
+A flit is 48 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47:46
+     - operation: 0 write, 1 read, 2 response, 3 reserved
+   * - 45:40
+     - node number
+   * - 39:32
+     - register address
+   * - 31:0
+     - data
+
+A valid write or read whose node number equals ``ring_node_id`` is turned
+into a response in the same slot: the operation becomes 2, node and address
+stay, and the data is the register's value for a read, or the written data
+unchanged for a write. Every other valid flit, responses and reserved ones
+included, passes unchanged. ``ring_out_valid`` follows ``ring_in_valid`` two
+``ring_clk`` cycles later; the data of a flit that is not valid is not
+specified.
+
+Flits take effect in ring order, one a cycle, so back-to-back requests behave
+as if issued one at a time: a read right after a write to the same register
+returns the new value.
+
+While ``ring_rst_n`` is low, and for two ``ring_clk`` cycles after its
+release, the node forwards nothing (``ring_out_valid`` is 0). A flit that
+arrives then is lost.
+
+Registers
+=========
+
+Addresses are bytes of the flit's address field; each register is 32 bits.
+Unlisted addresses read 0 and ignore writes, and unlisted bits read 0.
+Configuration registers are shadows in the ring domain: a write changes only
+the shadow, and an apply copies every shadow to the core at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 20 48
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x504E4301
+     - block identifier and version
+   * - 0x01
+     - NODE
+     - RO
+     -
+     - [5:0] ``ring_node_id``; [12:8] TONE_TAPS
+   * - 0x04
+     - DELAY
+     - RW
+     - 24
+     - [6:0] D, delay-line length in steps; a write below 16 stores 16
+   * - 0x05
+     - FRAC_DELAY
+     - RW
+     - 0
+     - [6:0] W, fractional delay in 1/128 cycle
+   * - 0x06
+     - LOOP_GAIN
+     - RW
+     - 0x00100904
+     - [4:0] k1, [12:8] k2, [20:16] k3: the loop filter's right shifts
+   * - 0x07
+     - LOCK
+     - RW
+     - 0x00400400
+     - [15:0] threshold on abs(e); [23:16] length in steps
+   * - 0x08
+     - HISTORY
+     - RW
+     - 0x00008000
+     - [7:0] decimation; [15:8] post, records after a trigger;
+       [16] trigger_on_loss
+   * - 0x10 + i
+     - COEF_i (i = 0..7)
+     - RW
+     - floor(1024/T)
+     - [11:0] coefficient c_i, two's complement in 2^-10; for i >= ceil(T/2)
+       the register reads 0 and ignores writes
+   * - 0x20
+     - APPLY
+     - W: command; R: status
+     - 0
+     - write: start an apply (data ignored). Read: [0] busy, a transfer in
+       flight; [1] queued, a merged apply waits; [2] core_in_reset;
+       [3] config_needed, the core asks for configuration; [15:8] number of
+       transfers acknowledged, modulo 256
+   * - 0x21
+     - HISTORY_CMD
+     - W: command; R: status
+     - 0
+     - write: [0] trigger, [1] arm (both: arm, then trigger). Read: [0] busy;
+       [1] rejected, the last command found the channel busy
+   * - 0x22
+     - FETCH
+     - W: command; R: status
+     - 0
+     - write: [2:0] kind, [15:8] history address. Read: [0] busy; [1] ready;
+       [2] not_frozen; [3] core_in_reset; [4] rejected; [10:8] kind and
+       [23:16] address of the word held
+   * - 0x23
+     - FETCH_DATA_LO
+     - RO
+     - 0
+     - bits 31:0 of the fetched word
+   * - 0x24
+     - FETCH_DATA_HI
+     - RO
+     - 0
+     - bits 63:32 of the fetched word
+
+Fetched words
+-------------
+
+A fetch copies one 64-bit word from the core at one ``clk`` edge, so its
+fields are consistent with each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Word
+   * - 0
+     - history word at the given address, when the recorder is frozen
+   * - 1
+     - [0] locked; [1] frozen; [2] armed; [3] running (the loop has started);
+       [23:16] hp, the next history address; [63:32] rc, records since the
+       last arm
+   * - 2
+     - [31:0] steps since the core's reset state ended; [63:32] stamp of the
+       last apply
+   * - 3
+     - [31:0] stamp of the trigger; [63:32] stamp of the last arm
+   * - 4
+     - [23:0] θ; [55:32] f
+   * - 5
+     - [15:0] e; [31:16] magnitude; [39:32] lock counter
+   * - 6, 7
+     - 0
+
+A stamp is the step count at the edge where the event landed in the core:
+the step with that number is the first to see its effect.
+
+Operations
+==========
+
+Apply
+-----
+
+A write to APPLY starts a transfer when none is in flight. When the core has
+loaded the configuration it acknowledges, the transfer count rises by one and
+busy falls. The core loads the configuration at a ``clk`` edge, and does so
+with ``adv_en`` low too. To change the configuration at a known step, hold
+``adv_en`` low, apply, wait for busy to fall, then resume.
+
+An apply written while one is in flight sets queued. When the acknowledge
+arrives the shadows are copied again and one more transfer starts, so applies
+merge and the last always takes effect. A shadow written while a transfer is
+in flight goes into the next transfer only.
+
+Fetch
+-----
+
+A write to FETCH when not busy clears ready and the flags, sets busy and
+sends the request to the core. When the word arrives, ready rises with the
+flags, and FETCH_DATA_LO and FETCH_DATA_HI hold it until the next fetch
+starts. A write to FETCH while busy is rejected: it sets rejected and
+changes nothing else.
+
+A history read (kind 0) while the recorder is not frozen completes with
+not_frozen set and data 0. A fetch started while the core is in reset
+completes at once with core_in_reset set and data 0. A core reset that
+begins while a fetch is in flight completes it the same way.
+
+History commands
+----------------
+
+A write to HISTORY_CMD when not busy sends the command to the core, which
+acknowledges it. A write while busy sets rejected and is otherwise dropped.
+A trigger while the recorder is frozen, or after the first trigger since the
+last arm, is ignored. An arm while recording restarts the recorder at
+address 0.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - delay-line write and read in one cycle
+     - never on one address, since D >= 16
+   * - history write and history read
+     - never together: the core serves reads only while frozen, when it
+       writes nothing
+   * - apply during an apply
+     - merged (queued), the last wins
+   * - fetch or history command during its own kind
+     - rejected, flagged
+   * - ring reset during an apply
+     - the core either loads the whole transfer or nothing; its running
+       configuration is never mixed
+   * - core reset during an apply
+     - the transfer is dropped; after the reset the core asks for
+       configuration, and the ring side applies the shadows again
+   * - both resets, released in either order
+     - the core starts after one automatic apply of the shadows
+   * - register write and read in successive slots
+     - in ring order
+   * - apply or command with ``adv_en`` low
+     - completes; the core's crossing logic runs on the ungated clock
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - PLL, pointers, counters, history control and the core's configuration
+       return to reset values; ``adv_q`` is forced low and ``sym_out`` is
+       zero. After release the core asks for configuration and stays in
+       its reset state until an apply of the shadows has landed (stamp 0).
+       Step counting then starts at 0.
+   * - ``ring_rst_n`` alone
+     - Ring registers and status return to defaults; the node forwards
+       nothing. The core keeps running on its configuration.
+   * - both
+     - Either may be released first.

@@ -1,0 +1,441 @@
+=====================================================
+Pilot-tone phase-noise canceller: design specification
+=====================================================
+
+The block ``pnc`` removes laser phase noise from one leaf channel of the hub
+receiver. Each leaf transmitter leaves a spectral gap at the carrier and puts a
+pilot tone in it, which upstream frequency-offset compensation keeps near DC.
+We sum the sixteen equalized symbols of each cycle into one tone sample,
+low-pass filter it, track its phase with a third-order digital PLL, and rotate
+the delayed symbols back by that phase. The block sits between the adaptive
+equalizer and the demapper, runs at 1.125 GHz in ASAP7, and the hub places
+eight identical copies of it.
+
+This document is the specification. The ports and registers are specified in
+the interface description (``doc/interface.rst``), and the reference model in
+``model/`` follows both bit for bit.
+
+Data flow
+=========
+
+Every cycle the block takes 16 complex symbols (8 symbol times of both
+polarizations) on ``sym_in`` and gives 16 on ``sym_out``. The symbols and the
+tone take two paths that meet again at the derotators::
+
+   sym_in -> port register -+-> delay line (4 x 1R1W 128x64) ------------+
+                            |                                            v
+                            +-> sum -> pad -> tone filter -> PLL -> interpolator -> derotators -> sym_out
+
+The symbol path is a delay line of D enabled cycles. The tone path is a fixed
+pipeline, padded so that both paths are equally long when D = 24. A walk-off
+between pilot and data is corrected by choosing D (whole cycles) and the
+fractional delay W (1/128 cycle).
+
+Clocks, enables and modes
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Use
+   * - ``clk``
+     - 1.125 GHz (888.889 ps)
+     - all symbol, tone and PLL logic, both macros' clocks, the core end of
+       every crossing
+   * - ``ring_clk``
+     - 200 MHz (5.0 ns), asynchronous to ``clk``
+     - ring node, ring register file, the ring end of every crossing
+
+The two modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+(``scan_en`` = 1, ``test_mode`` = 1), with both clocks at 100 MHz in shift.
+
+The chip-wide advance enable ``adv_en`` is captured by the port register
+``adv_q``. A cycle in which ``adv_q`` is high is an *enabled cycle*, and the
+clock edge that ends it is a *step*. Every datapath register, the PLL state,
+the delay-line pointer and the history recorder change only at steps. So the
+block's function, counted in steps, does not depend on the gaps in
+``adv_en``, and the output stream of a run with gaps is bit-identical to the
+gap-free run at the same latency in steps.
+
+``adv_q`` drives, in the next cycle, every clock-gate enable, register enable
+and SRAM enable of the datapath, the ``sym_in`` and ``sym_out`` port registers
+included. Both symbol ports therefore transfer on the edge that ends each cycle
+following a cycle with ``adv_en`` high, exactly like the neighbouring blocks'
+port registers.
+
+Datapath registers sit behind clock gates (``pnc_clock_gate``, an ASAP7 ICG),
+one gate for each group of up to about 64 flops. A gate's enable is
+``adv_q`` or the core's synchronous reset, so that registers with a reset see
+it while ``adv_en`` is low. Its test enable is ``scan_en``. The SRAMs are
+enabled by their own pins, not by gated clocks.
+
+The configuration load, the crossing registers and the history's ring reads
+run on the ungated core clock, so they complete while ``adv_en`` is low.
+
+Number formats
+==============
+
+Symbols are 8-bit two's complement. Lane L of ``sym_in`` and ``sym_out``
+holds bits [16L+15:16L], with I in the upper byte and Q in the lower one.
+Lane L carries symbol time k = L >> 1 (0 earliest in the cycle) of
+polarization p = L & 1 (0 for X, 1 for Y). Slice j (0 to 3) holds lanes 4j to
+4j+3, which are symbol times 2j and 2j+1 of both polarizations.
+
+Phase is a fraction of a turn. The PLL keeps phase θ, frequency f and
+frequency rate r as 24-bit words (units of 2^-24 turn, and turn per cycle);
+the 16-bit phase of the requirements is the upper 16 bits. All three wrap
+modulo 2^24. Sine and cosine are 8-bit two's complement with 127 for one.
+
+Below, ``>>>`` is an arithmetic shift right (floor), ``sat_n(v)`` clips v to
+the n-bit two's-complement range, and ``rnd(v)`` is the symbol rounding::
+
+   rnd(v) = floor((v + 64) / 128)      for v >= 0
+   rnd(v) = -floor((-v + 64) / 128)    for v < 0
+
+which divides by 128 and rounds to nearest with ties away from zero.
+Symbol outputs are then clipped to -127 .. +127 (``sat127``).
+
+The sine/cosine table
+---------------------
+
+Every table, the PLL's own and the eight in the slices, maps a 10-bit index i
+to::
+
+   cos(i) = round_away(127 * cos(2 pi i / 1024))
+   sin(i) = round_away(127 * sin(2 pi i / 1024))
+
+where ``round_away`` rounds to nearest with ties away from zero. A 16-bit phase
+φ uses i = φ[15:6]; the PLL's 24-bit θ uses i = θ[23:14]. The RTL builds the
+table from one quarter-wave table of 257 magnitudes and the quadrant. The
+quarter table is generated by ``model/gen_tables.py`` and committed.
+
+Pipeline
+========
+
+Registers are named by stage. "After step s" means the register's content
+once step s has happened. Steps are numbered from 0, the first step after the
+core leaves its reset state. X_n is the symbol vector that the ``sym_in`` port
+register captures at step n.
+
+Input stage (``u_input``)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - After step
+     - Content
+   * - P (``sym_in`` port register)
+     - n
+     - X_n, 16 lanes
+   * - S1 (one per slice, near the west edge)
+     - n+1
+     - ps_j = sum of I and of Q over lanes 4j..4j+3, 10-bit each
+   * - S2
+     - n+2
+     - tone sample t_n = (sum of ps_j), 12-bit I and Q
+
+The sums are exact, so no rounding or overflow can occur.
+
+Pad and tone filter (``u_tone_filter``)
+---------------------------------------
+
+The filter is a symmetric FIR of ``TONE_TAPS`` = T taps, T from 4 to 16
+(parameter, chosen after the first synthesis). It has U = ceil(T/2) unique
+coefficients c_0 .. c_(U-1), each 12-bit two's complement in units of 2^-10,
+where c_i weights taps i and T-1-i (the centre tap of an odd T once).
+
+Ahead of the filter, the tone sample passes a pad of N_pad registers (24 bits
+each), with N_pad = 14 - floor(T/2). The pad keeps zero walk-off at D = 24 for
+every T (see Alignment below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Content
+   * - pad_1 .. pad_Npad
+     - t delayed by 1 .. N_pad steps from S2
+   * - d_0 .. d_(T-1)
+     - the tap line; d_0 takes the last pad register (or S2 when N_pad = 0),
+       and d_k takes d_(k-1)
+   * - F1
+     - a_i = d_i + d_(T-1-i) for i < floor(T/2), and a_c = d_c for the centre
+       tap c = (T-1)/2 of an odd T; 13-bit I and Q
+   * - F2
+     - m_i = a_i * c_i, 25-bit I and Q
+   * - F3
+     - g_0 = sum of m_i for i = 0..min(3, U-1); g_1 = sum of m_i for i = 4..U-1
+       (0 when U <= 4); 27-bit I and Q
+   * - F4
+     - y = sat_16((g_0 + g_1 + 32) >>> 6), 16-bit I and Q
+
+The output therefore has a gain of 16 * (sum of all T coefficients) / 1024,
+and rounds half up. After reset every coefficient c_i (i < U) is
+floor(1024 / T), a moving average of unity DC gain; registers of
+coefficients i >= U read 0 and ignore writes.
+
+Counting from S2, the filter output for newest tap t_n is in F4 after step
+n + N_pad + 7, and it represents the tone at time n - (T-1)/2 (the group
+delay).
+
+PLL (``u_pll``)
+---------------
+
+The loop has six registers, one stage each for the NCO's own sine and cosine,
+two for the complex multiply, one for normalisation, one for the loop filter
+and one for the accumulators:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Content
+   * - PD0
+     - z = y (from F4); p = (cos, sin) of the table at i = θ[23:14], from ACC
+   * - PD1
+     - the four products zI*cos, zQ*sin, zQ*cos, zI*sin (24-bit);
+       mag = (|zI| + |zQ|) >> 1 (16-bit unsigned)
+   * - PD2
+     - re = zI*cos + zQ*sin; im = zQ*cos - zI*sin (25-bit);
+       lz = position of the leading one of mag (0 when mag = 0); mag
+   * - PD3
+     - e = sat_16((im << 5) >>> lz); re_pos = (re > 0); mag
+   * - LF
+     - u1 = E >>> k1, u2 = E >>> k2, u3 = E >>> k3, with E = e * 2^8
+       sign-extended, each kept as 24 bits
+   * - ACC
+     - r' = r + u3; f' = f + u2 + r; θ' = θ + f + u1 (old r, f and θ on the
+       right, all modulo 2^24)
+
+The phase error e is im = |z| * 127 * sin(φ) normalised by a power of two, so
+it approximates the phase difference φ between tone and NCO in units of
+2^-16 turn, within a factor that depends on the angle of z (between about 0.6
+and 1.6). The loop gains are shifts k1, k2 and k3 (0 to 31) from the ring.
+
+**Loop delay.** A tone sample that enters PD0 at step m gives its error in PD3
+at m+3, in LF at m+4 and in θ at m+5; the first phasor at PD0 that includes it
+is captured at step m+6. The loop delay is 6 cycles, within the limit of 7.
+None of the six stages can leave the loop, so each is sized to close at SS in
+one cycle.
+
+**Start of the loop.** After a reset, θ, f, r, the LF registers and the lock
+detector are zero, and the loop is held until PD3 holds an error computed
+only from samples taken after the reset. With steps counted from 0, PD3 first
+holds such an error after step N_pad + T + 10. LF updates at steps s >= L_LF
+and ACC, the lock detector and the history recorder at steps s >= L_LF + 1,
+with L_LF = N_pad + T + 11. (For T = 8, N_pad = 10 and L_LF = 29.)
+
+**Lock detector.** At each step s >= L_LF + 1, the 8-bit counter lock_cnt
+becomes min(lock_cnt + 1, 255) when |e| < LOCK.threshold and re_pos, else 0,
+with e and re_pos taken from PD3 before the step. ``locked`` is
+lock_cnt >= LOCK.length. A change of ``locked`` from 1 to 0 is a loss of lock.
+
+**Default gains.** k1 = 4, k2 = 9, k3 = 16, threshold 1024 and length 64. The
+model's tests show lock within 1,500 steps from a tone offset of 10^-4
+turn per cycle with these gains.
+
+Phase interpolator (``u_interp``)
+---------------------------------
+
+The interpolator turns the NCO's phase and frequency into one phase for each
+symbol time k = 0..7::
+
+   m_k = 16 k - 56 - 64 h - W          (units of 1/128 cycle; 9-bit signed)
+   φ_k = θ[23:8] + ((f[23:8] * m_k) >>> 7)      (modulo 2^16)
+
+with h = 1 for even T (the half cycle of the pad) and 0 for odd T, and W the
+programmable fractional delay (0 to 127).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Content
+   * - I1
+     - θ[23:8] and f[23:8], from ACC
+   * - I2
+     - θ[23:8]; the eight products f[23:8] * m_k (25-bit)
+   * - I3
+     - φ_0 .. φ_7
+   * - I4 (one per slice, in the slice)
+     - φ_2j and φ_(2j+1)
+
+Delay line (``u_slice[j].u_delay``)
+-----------------------------------
+
+Each slice has one 1R1W 128x64 macro that holds its four lanes of the port
+register P. The write pointer wp advances by one at every step. At step s
+the macro writes P (that is, X_(s-1)) at address wp(s) = s mod 128, and reads
+address wp(s) - D (mod 128); the read register R captures that word at step
+s+1. So R after step n + D + 2 holds X_n.
+
+The macro reads in every cycle. To make a gap invisible, the read address in
+a cycle with ``adv_q`` low is the address presented in the last enabled
+cycle, so the macro reads the same word again and R (enabled by ``adv_q``)
+takes the right word at the next step. With D from 16 to 127, the delay line
+never reads and writes one address in the same cycle.
+
+**Written-word check.** wc counts the words of X written since the reset: it
+is 0 after reset, becomes min(wc + 1, 127) at every step s >= 1, and so equals
+min(s, 127) after step s. A read at step s is valid when D <= wc before the
+step. The valid bit travels with the word (R_valid, then through the
+derotator stages), and an invalid word leaves the block as zero. A D raised
+shortly after a reset therefore gives zeros, never words from before the
+reset.
+
+Derotators (``u_slice[j]``)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Content
+   * - T1
+     - (cos, sin) of φ_2j and of φ_(2j+1); one table per symbol time, shared by
+       both polarizations
+   * - M1
+     - for each lane: xI*cos, xQ*sin, xQ*cos, xI*sin (16-bit)
+   * - M2
+     - re = xI*cos + xQ*sin; im = xQ*cos - xI*sin (17-bit)
+   * - M3
+     - sat127(rnd(re)), sat127(rnd(im))
+   * - O (``sym_out`` port register)
+     - I = M3 re, Q = M3 im when the word is valid, else 0
+
+Symbol X_n is in R and its phases in T1 after the same step, n + D + 2. It
+reaches ``sym_out`` after step n + D + 6, so the latency is D + 6 steps
+(30 steps at D = 24).
+
+Alignment
+---------
+
+θ after step s is the loop's estimate of the tone at time
+s - N_pad - 7 - (T-1)/2 (PD0 pairs it with that sample one step later). The
+phase for X_n reaches T1 from θ after step n + D - 3, which estimates the
+tone at time n + D - 10 - N_pad - (T-1)/2 = n + D - 24 + h/2. The term -64 h
+in m_k takes the half cycle back. With the symbol times at (k - 3.5)/8 of a
+cycle from the tone sample's centre, symbol k of X_n gets the tone's phase
+at time n + (k - 3.5)/8 + (D - 24) - W/128. Zero walk-off is D = 24, W = 0,
+and D = 16 to 127 with W = 0 to 127 cover walk-offs from -8.99 to +103
+cycles.
+
+Stage counts
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Steps
+   * - ``sym_in`` port register to ``sym_out`` port register
+     - D + 6
+   * - P to S2
+     - 2
+   * - S2 to d_0
+     - N_pad + 1
+   * - d_0 to F4
+     - 4 (plus the group delay (T-1)/2)
+   * - PLL loop (PD0 to PD0)
+     - 6
+   * - ACC to T1
+     - 5
+
+History recorder (``u_history``)
+================================
+
+The single-port 256x64 macro holds loop history. A record is the 64-bit word
+{θ[23:8], e, f[23:8], mag} (bits 63:48, 47:32, 31:16, 15:0), taken from ACC
+and PD3 before a step, and written at that step to address hp, which then
+advances (mod 256). rc counts the records since the last arm (32-bit).
+
+While the recorder is armed and not frozen, a decimation counter dc decides
+at each step s >= L_LF + 1: when dc is 0 a record is taken and dc becomes
+HISTORY.decimation, otherwise dc decreases by one. So the first record is
+taken at step L_LF + 1 and then one at every (HISTORY.decimation + 1)-th step.
+
+A trigger (a ring command, or a loss of lock when HISTORY.trigger_on_loss is
+set) is stamped with the step count; the first trigger after an arm counts,
+and later ones are ignored. The post counter pc is loaded with HISTORY.post
+when the trigger lands. With pc = 0 the recorder freezes at once; otherwise
+each record taken afterwards decrements pc, and the record that brings it to
+0 is the last before the recorder freezes. A frozen recorder takes no records
+until it is armed again. A re-arm
+clears hp, rc and the decimation counter, and is stamped. The core reads the
+macro for the ring only while frozen, so the single port never sees a write
+and a read in one cycle. A read while recording completes at once with the
+flag "not frozen".
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain (three stages on ``clk``, two on ``ring_clk``). Other registers
+use the synchronized reset synchronously, since ASAP7's scan flops have no
+asynchronous reset. In test mode the reset pins bypass the synchronizers.
+Datapath registers have no reset.
+
+**Core reset alone** (``rst_n``). The PLL, pointers, counters, history control
+and the core's copy of the configuration return to their reset values, and
+``adv_q`` is forced low. When the reset ends, the core asks for configuration
+with a level ("configuration needed") that crosses to the ring, and stays in
+its reset state (``adv_q`` low, ``sym_out`` zero) until an apply from the
+shadow registers has landed. Steps are counted from that point. The delay
+macros keep their contents, but the written-word check makes every read
+invalid until it has been rewritten, and the history macro keeps its
+contents while hp and rc restart.
+
+**Ring reset alone** (``ring_rst_n``). The ring registers return to their
+defaults and the node forwards nothing while in reset. The core keeps running
+on its own copy of the configuration until the next apply. The transfer
+register that carries a configuration to the core has no reset, so a ring
+reset can never change it while the core loads it.
+
+**Both.** After power-up either reset may end first. The core's
+"configuration needed" level stays high until a configuration lands, and the
+ring side starts an apply whenever it sees that level with no apply in
+flight, so the order of the releases does not matter.
+
+Configuration and crossings
+===========================
+
+The ring writes configuration into shadow registers in the ring domain. An
+apply copies them into the transfer register, which then stays unchanged
+until the core has acknowledged it, and flips a request toggle. The core
+synchronizes the toggle (three stages), loads every configuration register
+at once from the transfer register at a clock edge, stamps the apply with the
+step count, and flips an acknowledge toggle back (two stages into
+``ring_clk``). Because the load happens on the ungated clock, it falls between
+two steps, and the step counted as s uses the new configuration when the
+stamp is s.
+
+An apply that arrives while one is in flight is recorded in one flag. When
+the acknowledge arrives, the ring side copies the shadow registers again and
+starts one more transfer, so consecutive applies merge and the last one
+always takes effect.
+
+Both ends of every toggle pair are cleared by either reset. The other
+domain's reset arrives through a local synchronizer, and a channel is
+ignored while either side is in reset. On the ring side, the request toggle
+is cleared only two ring cycles after a ring reset is asserted, when the
+core's synchronizer has already closed the channel, so the core never sees a
+false request.
+
+Core-side words (status, counters, stamps and history words) are fetched by a
+posted request and read later from ring-domain registers with a ready flag.
+A fetch while the core is in reset completes at once with the flag "core in
+reset". Crossing data is bounded by ``set_max_delay -ignore_clock_latency`` of
+one destination period, with ``set_false_path -hold``.
+
+Test
+====
+
+Full scan with ASAP7 ``SDFH`` flops, whose chains invert. There are eight
+chains: 0 to 6 on ``clk``, balanced by length, and 7 on ``ring_clk``. Chains are
+stitched by placement after a first global placement. The synchronizers'
+flops stay out of the chains. The scan ports are declared in the RTL with
+outputs tied low.
