@@ -4,7 +4,7 @@ Interface
 
 This is what the ``pnc`` block shows at its ports and in its ring registers.
 It is written to verify from: every rule that a testbench needs is here or in
-the design specification (``doc/plan.rst``), once.
+the design specification, once.
 
 Ports
 =====
@@ -207,7 +207,8 @@ the shadow, and an apply copies every shadow to the core at once.
      - write: start an apply (data ignored). Read: [0] busy, a transfer in
        flight; [1] queued, a merged apply waits; [2] core_in_reset;
        [3] config_needed, the core asks for configuration; [15:8] number of
-       transfers acknowledged, modulo 256
+       transfers acknowledged since the ring reset, modulo 256, automatic
+       ones included
    * - 0x21
      - HISTORY_CMD
      - W: command; R: status
@@ -246,7 +247,8 @@ fields are consistent with each other.
    * - 0
      - history word at the given address, when the recorder is frozen
    * - 1
-     - [0] locked; [1] frozen; [2] armed; [3] running (the loop has started);
+     - [0] locked; [1] frozen; [2] armed, waiting for a trigger; [3] running,
+       the step count has reached L_LF + 1;
        [23:16] hp, the next history address; [63:32] rc, records since the
        last arm
    * - 2
@@ -257,7 +259,9 @@ fields are consistent with each other.
    * - 4
      - [23:0] θ; [55:32] f
    * - 5
-     - [15:0] e; [31:16] magnitude; [39:32] lock counter
+     - [15:0] e; [31:16] magnitude; [39:32] lock counter; e and magnitude
+       are defined from step L_LF - 1 (design specification, PLL), and read as they stand
+       before that
    * - 6, 7
      - 0
 

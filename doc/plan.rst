@@ -12,7 +12,7 @@ equalizer and the demapper, runs at 1.125 GHz in ASAP7, and the hub places
 eight identical copies of it.
 
 This document is the specification. The ports and registers are specified in
-the interface description (``doc/interface.rst``), and the reference model in
+the interface description, and the reference model in
 ``model/`` follows both bit for bit.
 
 Data flow
@@ -175,7 +175,8 @@ every T (see Alignment below).
 
 The output therefore has a gain of 16 * (sum of all T coefficients) / 1024,
 and rounds half up. After reset every coefficient c_i (i < U) is
-floor(1024 / T), a moving average of unity DC gain; registers of
+floor(1024 / T), a moving average whose DC gain is
+16 * T * floor(1024 / T) / 1024 (exactly 16 when T is a power of two); registers of
 coefficients i >= U read 0 and ignore writes.
 
 Counting from S2, the filter output for newest tap t_n is in F4 after step
@@ -201,12 +202,13 @@ and one for the accumulators:
        mag = (|zI| + |zQ|) >> 1 (16-bit unsigned)
    * - PD2
      - re = zI*cos + zQ*sin; im = zQ*cos - zI*sin (25-bit);
-       lz = position of the leading one of mag (0 when mag = 0); mag
+       lz = bit index of the leading one of mag (0 for mag <= 1); mag
    * - PD3
      - e = sat_16((im << 5) >>> lz); re_pos = (re > 0); mag
    * - LF
-     - u1 = E >>> k1, u2 = E >>> k2, u3 = E >>> k3, with E = e * 2^8
-       sign-extended, each kept as 24 bits
+     - u1 = sh(E, k1), u2 = sh(E, k2), u3 = sh(E, k3), with E = e * 2^8
+       sign-extended and sh(E, k) = (E + 2^(k-1)) >>> k for k >= 1 and E for
+       k = 0, each kept as 24 bits
    * - ACC
      - r' = r + u3; f' = f + u2 + r; θ' = θ + f + u1 (old r, f and θ on the
        right, all modulo 2^24)
@@ -215,6 +217,9 @@ The phase error e is im = |z| * 127 * sin(φ) normalised by a power of two, so
 it approximates the phase difference φ between tone and NCO in units of
 2^-16 turn, within a factor that depends on the angle of z (between about 0.6
 and 1.6). The loop gains are shifts k1, k2 and k3 (0 to 31) from the ring.
+The shifts round half up rather than floor: with a floor, the rate term u3
+at k3 = 16 steps down for any negative e but up only for e >= 256, and the
+loop settles with a static error of about 0.7 degrees.
 
 **Loop delay.** A tone sample that enters PD0 at step m gives its error in PD3
 at m+3, in LF at m+4 and in θ at m+5; the first phasor at PD0 that includes it
@@ -232,7 +237,10 @@ with L_LF = N_pad + T + 11. (For T = 8, N_pad = 10 and L_LF = 29.)
 **Lock detector.** At each step s >= L_LF + 1, the 8-bit counter lock_cnt
 becomes min(lock_cnt + 1, 255) when |e| < LOCK.threshold and re_pos, else 0,
 with e and re_pos taken from PD3 before the step. ``locked`` is
-lock_cnt >= LOCK.length. A change of ``locked`` from 1 to 0 is a loss of lock.
+lock_cnt >= LOCK.length. A change of ``locked`` from 1 to 0 at step s, from
+the lock counter falling, is a loss of lock; it lands in the history recorder
+as a trigger right after that step (stamp s + 1). A change of LOCK.length
+alone is not a loss.
 
 **Default gains.** k1 = 4, k2 = 9, k3 = 16, threshold 1024 and length 64. The
 model's tests show lock within 1,500 steps from a tone offset of 10^-4
@@ -245,7 +253,7 @@ The interpolator turns the NCO's phase and frequency into one phase for each
 symbol time k = 0..7::
 
    m_k = 16 k - 56 - 64 h - W          (units of 1/128 cycle; 9-bit signed)
-   φ_k = θ[23:8] + ((f[23:8] * m_k) >>> 7)      (modulo 2^16)
+   φ_k = θ[23:8] + ((f[23:8] * m_k) >>> 7)      (modulo 2^16, f[23:8] signed)
 
 with h = 1 for even T (the half cycle of the pad) and 0 for odd T, and W the
 programmable fractional delay (0 to 127).
@@ -267,7 +275,8 @@ programmable fractional delay (0 to 127).
 Delay line (``u_slice[j].u_delay``)
 -----------------------------------
 
-Each slice has one 1R1W 128x64 macro that holds its four lanes of the port
+D is the applied DELAY register; a write below 16 stores 16, so D is always
+16 to 127. Each slice has one 1R1W 128x64 macro that holds its four lanes of the port
 register P. The write pointer wp advances by one at every step. At step s
 the macro writes P (that is, X_(s-1)) at address wp(s) = s mod 128, and reads
 address wp(s) - D (mod 128); the read register R captures that word at step
@@ -353,12 +362,13 @@ The single-port 256x64 macro holds loop history. A record is the 64-bit word
 and PD3 before a step, and written at that step to address hp, which then
 advances (mod 256). rc counts the records since the last arm (32-bit).
 
-While the recorder is armed and not frozen, a decimation counter dc decides
+While the recorder is not frozen, a decimation counter dc decides
 at each step s >= L_LF + 1: when dc is 0 a record is taken and dc becomes
 HISTORY.decimation, otherwise dc decreases by one. So the first record is
 taken at step L_LF + 1 and then one at every (HISTORY.decimation + 1)-th step.
 
-A trigger (a ring command, or a loss of lock when HISTORY.trigger_on_loss is
+A reset arms the recorder (arm stamp 0), and ``armed`` falls when a trigger
+is accepted. A trigger (a ring command, or a loss of lock when HISTORY.trigger_on_loss is
 set) is stamped with the step count; the first trigger after an arm counts,
 and later ones are ignored. The post counter pc is loaded with HISTORY.post
 when the trigger lands. With pc = 0 the recorder freezes at once; otherwise
