@@ -270,7 +270,7 @@ programmable fractional delay (0 to 127).
    * - I3
      - φ_0 .. φ_7
    * - I4 (one per slice, in the slice)
-     - φ_2j and φ_(2j+1)
+     - φ_2j[15:6] and φ_(2j+1)[15:6], the table indices
 
 Delay line (``u_slice[j].u_delay``)
 -----------------------------------
@@ -279,13 +279,15 @@ D is the applied DELAY register; a write below 16 stores 16, so D is always
 16 to 127. Each slice has one 1R1W 128x64 macro that holds its four lanes of the port
 register P. The write pointer wp advances by one at every step. At step s
 the macro writes P (that is, X_(s-1)) at address wp(s) = s mod 128, and reads
-address wp(s) - D (mod 128); the read register R captures that word at step
-s+1. So R after step n + D + 2 holds X_n.
+address wp(s) - D(s) (mod 128), with D as applied for step s; the read
+register R captures that word at step s+1. With D unchanged, R after step
+n + D + 2 holds X_n.
 
 The macro reads in every cycle. To make a gap invisible, the read address in
 a cycle with ``adv_q`` low is the address presented in the last enabled
-cycle, so the macro reads the same word again and R (enabled by ``adv_q``)
-takes the right word at the next step. With D from 16 to 127, the delay line
+cycle (address 0 when no enabled cycle has passed since the reset), so the
+macro reads the same word again and R (enabled by ``adv_q``) takes the right
+word at the next step. With D from 16 to 127, the delay line
 never reads and writes one address in the same cycle.
 
 **Written-word check.** wc counts the words of X written since the reset: it
@@ -314,7 +316,8 @@ Derotators (``u_slice[j]``)
    * - M3
      - sat127(rnd(re)), sat127(rnd(im))
    * - O (``sym_out`` port register)
-     - I = M3 re, Q = M3 im when the word is valid, else 0
+     - I = M3 re, Q = M3 im when the word is valid and the core is not in
+       reset, else 0
 
 Symbol X_n is in R and its phases in T1 after the same step, n + D + 2. It
 reaches ``sym_out`` after step n + D + 6, so the latency is D + 6 steps
