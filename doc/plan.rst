@@ -66,9 +66,10 @@ following a cycle with ``adv_en`` high, exactly like the neighbouring blocks'
 port registers.
 
 Datapath registers sit behind clock gates (``pnc_clock_gate``, an ASAP7 ICG),
-one gate for each group of up to about 64 flops. A gate's enable is
-``adv_q`` or the core's synchronous reset, so that registers with a reset see
-it while ``adv_en`` is low. Its test enable is ``scan_en``. The SRAMs are
+one gate for each group of up to about 64 flops. The enable of a gate whose
+group holds a reset, or lies on the symbol path, is ``adv_q`` or the core's
+synchronous reset, so that registers with a reset see it while ``adv_en`` is
+low; other groups use ``adv_q`` alone. Its test enable is ``scan_en``. The SRAMs are
 enabled by their own pins, not by gated clocks.
 
 The configuration load, the crossing registers and the history's ring reads
@@ -84,9 +85,9 @@ polarization p = L & 1 (0 for X, 1 for Y). Slice j (0 to 3) holds lanes 4j to
 4j+3, which are symbol times 2j and 2j+1 of both polarizations.
 
 Phase is a fraction of a turn. The PLL keeps phase θ, frequency f and
-frequency rate r as 24-bit words (units of 2^-24 turn, and turn per cycle);
-the 16-bit phase of the requirements is the upper 16 bits. All three wrap
-modulo 2^24. Sine and cosine are 8-bit two's complement with 127 for one.
+frequency rate r as 24-bit words, in units of 2^-24 turn, turn per cycle and
+turn per cycle squared; the 16-bit phase of the requirements is the upper 16
+bits. All three wrap modulo 2^24. Sine and cosine are 8-bit two's complement with 127 for one.
 
 Below, ``>>>`` is an arithmetic shift right (floor), ``sat_n(v)`` clips v to
 the n-bit two's-complement range, and ``rnd(v)`` is the symbol rounding::
@@ -179,7 +180,7 @@ floor(1024 / T), a moving average whose DC gain is
 16 * T * floor(1024 / T) / 1024 (exactly 16 when T is a power of two); registers of
 coefficients i >= U read 0 and ignore writes.
 
-Counting from S2, the filter output for newest tap t_n is in F4 after step
+The filter output whose newest tap is t_n (from X_n) is in F4 after step
 n + N_pad + 7, and it represents the tone at time n - (T-1)/2 (the group
 delay).
 
@@ -204,7 +205,8 @@ and one for the accumulators:
      - re = zI*cos + zQ*sin; im = zQ*cos - zI*sin (25-bit);
        lz = bit index of the leading one of mag (0 for mag <= 1); mag
    * - PD3
-     - e = sat_16((im << 5) >>> lz); re_pos = (re > 0); mag
+     - e = sat_16((im << 5) >>> lz), where abs(e) < 2^14 by bound, so the clip
+       never acts; re_pos = (re > 0); mag
    * - LF
      - u1 = sh(E, k1), u2 = sh(E, k2), u3 = sh(E, k3), with E = e * 2^8
        sign-extended and sh(E, k) = (E + 2^(k-1)) >>> k for k >= 1 and E for
@@ -266,7 +268,8 @@ programmable fractional delay (0 to 127).
    * - I1
      - θ[23:8] and f[23:8], from ACC
    * - I2
-     - θ[23:8]; the eight products f[23:8] * m_k (25-bit)
+     - θ[23:8]; bits 22:7 of the eight products f[23:8] * m_k, the only
+       bits that reach φ_k
    * - I3
      - φ_0 .. φ_7
    * - I4 (one per slice, in the slice)
