@@ -137,8 +137,9 @@ Flits take effect in ring order, one a cycle, so back-to-back requests behave
 as if issued one at a time: a read right after a write to the same register
 returns the new value.
 
-While ``ring_rst_n`` is low, and for two ``ring_clk`` cycles after its
-release, the node forwards nothing (``ring_out_valid`` is 0). A flit that
+From the first ``ring_clk`` edge after ``ring_rst_n`` falls until two
+``ring_clk`` cycles after its release, the node forwards nothing
+(``ring_out_valid`` is 0). A flit that
 arrives then is lost.
 
 Registers
@@ -283,7 +284,9 @@ with ``adv_en`` low too. To change the configuration at a known step, hold
 An apply written while one is in flight sets queued. When the acknowledge
 arrives the shadows are copied again and one more transfer starts, so applies
 merge and the last always takes effect. A shadow written while a transfer is
-in flight goes into the next transfer only.
+in flight goes into the next transfer only. A write to APPLY while the core
+is in reset is dropped, since the automatic apply that follows the reset
+carries the shadows anyway.
 
 Fetch
 -----
@@ -291,8 +294,8 @@ Fetch
 A write to FETCH when not busy clears ready and the flags, sets busy and
 sends the request to the core. When the word arrives, ready rises with the
 flags, and FETCH_DATA_LO and FETCH_DATA_HI hold it until the next fetch
-starts. A write to FETCH while busy is rejected: it sets rejected and
-changes nothing else.
+starts. They read 0 while a fetch is in flight. A write to FETCH while busy
+is rejected: it sets rejected and changes nothing else.
 
 A history read (kind 0) while the recorder is not frozen completes with
 not_frozen set and data 0. A fetch started while the core is in reset
@@ -306,7 +309,14 @@ A write to HISTORY_CMD when not busy sends the command to the core, which
 acknowledges it. A write while busy sets rejected and is otherwise dropped.
 A trigger while the recorder is frozen, or after the first trigger since the
 last arm, is ignored. An arm while recording restarts the recorder at
-address 0.
+address 0. A write to HISTORY_CMD while the core is in reset is dropped and
+sets rejected.
+
+A loss of lock and a command with the same stamp are taken in this order:
+the loss of lock, the arm, the trigger. A trigger takes HISTORY.post from
+the configuration in force when it lands. When an apply and a trigger
+command carry the same stamp, either may land first, so the post count may
+come from either configuration.
 
 Collisions
 ----------
@@ -337,6 +347,14 @@ Collisions
      - in ring order
    * - apply or command with ``adv_en`` low
      - completes; the core's crossing logic runs on the ungated clock
+   * - apply, history command or fetch written while the core is in reset
+     - the apply is dropped and the automatic apply after the reset takes
+       its place; the command is dropped with rejected set; the fetch
+       completes at once with core_in_reset
+   * - loss of lock and history command with one stamp
+     - loss of lock first, then arm, then trigger
+   * - apply and history trigger with one stamp
+     - order free; the trigger's post count comes from either configuration
 
 Resets
 ======
@@ -351,7 +369,10 @@ Resets
        return to reset values; ``adv_q`` is forced low and ``sym_out`` is
        zero. After release the core asks for configuration and stays in
        its reset state until an apply of the shadows has landed (stamp 0).
-       Step counting then starts at 0.
+       Step counting then starts at 0. The ring side sees the core leave
+       reset up to four ``ring_clk`` cycles after ``rst_n`` rises, and until
+       then treats writes to APPLY, HISTORY_CMD and FETCH as made while the
+       core is in reset.
    * - ``ring_rst_n`` alone
      - Ring registers and status return to defaults; the node forwards
        nothing. The core keeps running on its configuration.

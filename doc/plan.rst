@@ -434,12 +434,14 @@ the acknowledge arrives, the ring side copies the shadow registers again and
 starts one more transfer, so consecutive applies merge and the last one
 always takes effect.
 
-Both ends of every toggle pair are cleared by either reset. The other
-domain's reset arrives through a local synchronizer, and a channel is
-ignored while either side is in reset. On the ring side, the request toggle
-is cleared only two ring cycles after a ring reset is asserted, when the
-core's synchronizer has already closed the channel, so the core never sees a
-false request.
+Both ends of every toggle pair are cleared by either reset, and each side
+closes its end while its own reset or the other side's is active. The ring
+side combines both resets into a link reset, held one ring cycle longer,
+which reaches the core through a three-stage reset synchronizer. Request
+toggles are cleared from the second ring cycle of a link reset, and
+acknowledge toggles at the core's first edge, so neither side reopens before
+the other's toggles have settled at 0, whatever the length of the reset
+pulse.
 
 Core-side words (status, counters, stamps and history words) are fetched by a
 posted request and read later from ring-domain registers with a ready flag.

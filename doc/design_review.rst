@@ -1,0 +1,159 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+got only the requirements and the plan. They worked cases through it by hand
+and ran nothing. A second reading of the plan and the requirements added the
+cases S1 to S5. The table keeps each failing case, its severity, the fix or
+the reason for none, and the run or check that covers it. Bench runs are named
+by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``sym_in`` registered every cycle while ``sym_out`` moves under
+       ``adv_q``: with ``adv_en`` = 1,1,0,1,1,1 a token is lost and the next
+       repeated, and two blocks built alike fall out of lock-step.
+     - serious
+     - Both symbol port registers are enabled by ``adv_q`` and transfer at
+       the steps only.
+     - bench ``stall``: random gaps, single and in runs, bit-identical to the
+       gap-free stream at the same latency in steps
+   * - R2
+     - Registers behind ``adv_q`` clock gates miss a synchronous reset that
+       falls in a gap.
+     - serious
+     - Every gate's enable is ``adv_q`` or the core reset.
+     - bench ``reset_core``: reset asserted and released inside a gap;
+       four-state reset simulation
+   * - R3
+     - Unreset tone-path registers feed the cleared accumulators after reset,
+       and outputs are released before a defined phase reaches them.
+     - serious
+     - The loop filter, accumulators, lock detector and history start at
+       step L_LF; ``sym_out`` is zero until its word is valid; the model does
+       the same.
+     - bench ``reset_core`` (output checked from the first cycle after
+       reset); gate-level simulation from random and all-ones starts;
+       four-state reset simulation
+   * - R4
+     - Without padding, zero walk-off falls at D = 12.5 for 8 taps, below the
+       shortest delay of 16, and moves with TONE_TAPS.
+     - serious
+     - The tone path is padded by N_pad = 14 - floor(T/2) registers and a
+       half cycle in the interpolator, so zero walk-off is D = 24 for every T.
+     - bench ``delay``: D = 16, 24 and 127 with a known walk-off, against the
+       model
+   * - R5
+     - A reset of one domain alone breaks the pairing of a toggle handshake:
+       a false apply, or an apply taken as done while the core samples a
+       changing transfer register.
+     - serious
+     - Both ends of each toggle pair are cleared by either reset, a channel
+       is ignored while either side is in reset, and the reload after a core
+       reset is an ordinary apply.
+     - bench ``reset_ring`` and ``reset_core``, each in mid-apply
+   * - R6
+     - After a core reset, symbols pass with default or stale configuration
+       for a number of cycles that depends on the ring's phase.
+     - serious
+     - The core stays in its reset state until the reload has landed; the
+       step count and apply stamps are readable.
+     - bench ``reset_core``, aligned with the model from the readable stamps
+   * - R7
+     - Ring reads of core-side state can't finish within a hop, or while
+       ``adv_en`` is low or the core is in reset.
+     - serious
+     - Ring-domain registers answer in place; core words are fetched by a
+       posted request with a ready flag; a fetch during a core reset
+       completes at once; crossings run on the ungated clock.
+     - bench ``ring`` and ``history`` (freeze and read with ``adv_en`` low),
+       ``reset_core`` (fetch during reset)
+   * - R8
+     - The delay macro is not promised to hold its output while disabled.
+     - minor
+     - The macros read every cycle.
+     - bench ``stall``
+   * - R9
+     - Configuration applied only in an enabled cycle, so bring-up with
+       ``adv_en`` low never completes.
+     - minor
+     - Covered by the fix of R7.
+     - bench ``ring``: configuration with ``adv_en`` low
+   * - R10
+     - A history read and a re-arm crossing on separate toggles could meet a
+       recording write.
+     - minor
+     - The core serves a history read only while frozen; otherwise
+       "not frozen".
+     - bench ``history``: read while recording
+   * - R11
+     - The ``adv_q`` enable budget of 700 ps left out the clock gates' early
+       clock and the macros' clock lead.
+     - minor
+     - Budget restated as about 620 ps (640 ps for SRAM enables).
+     - placed timing of the enable paths at SS, recorded in runs/
+   * - R12
+     - The 3% IR-drop limit could be read as the whole drop from the hub's
+       bumps to the cells.
+     - minor
+     - None: the limit is the block's own drop at its M9 pins, and the
+       integration notes state the feed points and that the hub's drop comes
+       on top.
+     - sign-off IR-drop check with the stated feed points
+   * - R13
+     - The reason given for a 15 um west strip (short rows get no taps) was
+       disputed.
+     - minor
+     - The strip is sized from its contents, and taps on the short rows are
+       checked.
+     - sign-off placement tap rule on the floorplan
+   * - S1
+     - In a gap, the delay line's read address has already moved on, so
+       each gap loses one word and repeats the next.
+     - serious
+     - In a cycle with ``adv_q`` low the macro gets the address presented in
+       the last enabled cycle, so it reads the same word again.
+     - bench ``stall``
+   * - S2
+     - If the ring reset ends after the core reset, the core waits for an
+       apply that nobody starts.
+     - serious
+     - The core raises "configuration needed" until a load lands, and the
+       ring side applies whenever it sees it with no apply in flight.
+     - bench ``reset_ring``: ring reset released long after the core reset
+   * - S3
+     - A ring reset during an apply can leave the running core with a mixed
+       configuration.
+     - serious
+     - The transfer register has no reset and changes only when an apply
+       starts; the core loads it from one registered load pulse; the ring
+       clears its request toggle two ring cycles after reset.
+     - bench ``reset_ring``: ring reset during an apply
+   * - S4
+     - A second apply before the first is acknowledged has no defined
+       outcome and can be lost.
+     - serious
+     - Applies merge: a queued flag starts one more transfer of the current
+       shadows when the acknowledge arrives.
+     - bench ``ring``: two applies back to back, the last value takes effect
+   * - S5
+     - A D raised soon after reset sends out memory words not written since
+       the reset.
+     - serious
+     - A written-word count marks reads with D above it invalid, and invalid
+       words leave as zero; the model does the same.
+     - bench ``delay``: D raised soon after reset
+
+Not examined, and left to the specification: the extremes of the fractional
+delay, the decimation limits, TONE_TAPS at 4 and 16 in detail, the
+saturation of every accumulator and sum, and the switch between functional
+and shift modes.
