@@ -45,7 +45,30 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "pnc_tb",
+    "files": [
+      "tb/pnc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=stall",
+      "+test=stall +seed=2",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=ring",
+      "+test=history",
+      "+test=delay",
+      "+test=rounding",
+      "+test=lock",
+      "+test=scan"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/pnc_model.py",
   "macros": [

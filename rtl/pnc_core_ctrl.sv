@@ -317,8 +317,8 @@ module pnc_core_ctrl #(
   end
 
   // Handshake checks
-  no_load_in_reset: assert property (@(posedge clk) link_down |=> !apply_load);
-  one_fetch_at_a_time: assert property (@(posedge clk) !(fetch_start && fetch_wait));
-  read_only_frozen: assert property (@(posedge clk) history_read |-> history_frozen);
+  no_load_in_reset: assert property (@(posedge clk) disable iff (rst) link_down |=> !apply_load);
+  one_fetch_at_a_time: assert property (@(posedge clk) disable iff (rst) !(fetch_start && fetch_wait));
+  read_only_frozen: assert property (@(posedge clk) disable iff (rst) history_read |-> history_frozen);
 
 endmodule

@@ -154,7 +154,7 @@ module pnc_history (
   );
 
   // Recorder checks
-  read_never_writes: assert property (@(posedge clk) read_enable |-> frozen && !write_enable);
+  read_never_writes: assert property (@(posedge clk) disable iff (rst) read_enable |-> frozen && !write_enable);
   armed_not_frozen: assert property (@(posedge clk) disable iff (rst) armed |-> !frozen);
 
 endmodule

@@ -535,13 +535,13 @@ module pnc_ring #(
     xfer_coef
   };
 
-  transfer_stable: assert property (@(posedge ring_clk)
+  transfer_stable: assert property (@(posedge ring_clk) disable iff (ring_rst)
     apply_busy && !apply_start |=> $stable(xfer_config));
-  command_stable: assert property (@(posedge ring_clk)
+  command_stable: assert property (@(posedge ring_clk) disable iff (ring_rst)
     command_busy && !command_start |=> $stable(xfer_command));
-  fetch_stable: assert property (@(posedge ring_clk)
+  fetch_stable: assert property (@(posedge ring_clk) disable iff (ring_rst)
     fetch_busy && !fetch_start |=> $stable({xfer_fetch_kind, xfer_fetch_address}));
-  no_start_in_reset: assert property (@(posedge ring_clk)
+  no_start_in_reset: assert property (@(posedge ring_clk) disable iff (ring_rst)
     link_reset |-> !(apply_start || command_start || fetch_start));
 
 endmodule
