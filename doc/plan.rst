@@ -234,7 +234,7 @@ detector are zero, and the loop is held until PD3 holds an error computed
 only from samples taken after the reset. With steps counted from 0, PD3 first
 holds such an error after step N_pad + T + 10. LF updates at steps s >= L_LF
 and ACC, the lock detector and the history recorder at steps s >= L_LF + 1,
-with L_LF = N_pad + T + 11. (For T = 8, N_pad = 10 and L_LF = 29.)
+with L_LF = N_pad + T + 11. (For T = 16, the chosen value, N_pad = 6 and L_LF = 33.)
 
 **Lock detector.** At each step s >= L_LF + 1, the 8-bit counter lock_cnt
 becomes min(lock_cnt + 1, 255) when |e| < LOCK.threshold and re_pos, else 0,

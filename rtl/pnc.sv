@@ -1,6 +1,6 @@
 // Pilot-tone phase-noise canceller, top level
 module pnc #(
-  parameter int TONE_TAPS = 8
+  parameter int TONE_TAPS = 16
 ) (
   // Core clock, reset and symbols
   input  logic         clk,
