@@ -1,0 +1,50 @@
+# gatesyn: RTL to the slow-corner netlist
+# Environment: DESIGN, RTL_FILES, SYNTH_SDC, SYNTH_DIR, PLATFORM_DIR, THREADS
+
+set top $::env(DESIGN)
+set out $::env(SYNTH_DIR)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set lef_dir $::env(PLATFORM_DIR)/lef
+file mkdir $out
+set_thread_count $::env(THREADS)
+
+# Libraries at SS, LVT first so that its flops and tie cells are the ones
+# taken. SLVT logic is allowed, but no SLVT sequential library is read.
+set libs {}
+foreach vt {LVT SLVT} {
+  lappend libs $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  lappend libs $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  if {$vt eq "LVT"} {
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+  }
+}
+
+# Macros last: their Liberty is in ns, and the first file sets the units
+lappend libs $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram_256x64.lib
+
+# DFFHQx4 and the falling-edge flops have no scan twin, so the scan swap
+# after the floorplan could not replace them. SDF cells are left to that
+# swap, and clock gates come only from the RTL's wrappers.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+read_liberty -dont_use $dont_use {*}$libs
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $lef_dir/fakeregfile_128x64.lef $lef_dir/fakeram_256x64.lef
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
+
+# Registers keep their names and polarity for the equivalence check
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+read_rtl -top $top {*}$::env(RTL_FILES)
+link_design
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+report_results > $out/synth.rpt
+report_cell_usage > $out/cells.rpt
+report_checks -path_count 20 > $out/paths.rpt
+write_netlist $out/$top.v
