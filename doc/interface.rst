@@ -84,8 +84,8 @@ Ports
      - in, out
      - south
      - clk, ring_clk
-     - scan chains 0 to 6 on ``clk``, 7 on ``ring_clk``; ``scan_out`` shows
-       the last flop of its chain, and is not specified in functional mode
+     - scan chains 0 to 6 on ``clk``, 7 on ``ring_clk``; ``scan_out`` is 0
+       while ``scan_en`` is 0
 
 Symbol ports
 ------------

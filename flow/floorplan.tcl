@@ -1,0 +1,181 @@
+# Floorplan: outline, memories, taps and pins
+
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $memory_lefs] {
+  read_lef $lef
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_verilog $::env(SYNTH_NETLIST)
+link_design $design
+read_sdc $func_sdc
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# Cell and memory area. A flop that the scan swap will replace counts at
+# its scan twin's size, so the outline holds the scan-mapped netlist.
+set cell_area 0.0
+set memory_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin $inst]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set memory_area [expr {$memory_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Core at the starting utilization, 1.4 times as tall as wide, on whole
+# sites and rows
+set site_width 0.054
+set row_height 0.27
+set core_area [expr {($cell_area + $memory_area) / $utilization}]
+set sites [expr {int(ceil(sqrt($core_area / $aspect) / $site_width))}]
+set rows [expr {int(ceil($aspect * $sites * $site_width / $row_height))}]
+
+# Each slice band must hold its delay memory and two rows more. Where the
+# column is taller than the core, the core grows to it and narrows, so the
+# utilization holds and the aspect rises.
+set delay_height [expr {double([[$db findMaster fakeregfile_128x64] getHeight]) / $dbu}]
+set band_rows [expr {int(ceil($delay_height / $row_height)) + 2}]
+if {$rows < 4 * $band_rows} {
+  set rows [expr {4 * $band_rows}]
+  set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+  puts [format "Floorplan: the delay column sets the height, aspect %.2f" \
+    [expr {$rows * $row_height / ($sites * $site_width)}]]
+}
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+puts [format "Floorplan: cells %.1f um2, memories %.1f um2, core %.2f x %.2f um (%d sites, %d rows)" \
+  $cell_area $memory_area $core_width $core_height $sites $rows]
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+# Delay memories
+# One per slice band, in a column behind the west strip that holds the
+# input registers. R0 leaves their pins on the west edge, facing the strip.
+set band [expr {$core_height / 4}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  if {![regexp {u_slice\\?\[(\d+)\\?\]} [$inst getName] -> slice]} {
+    error "delay memory [$inst getName] belongs to no slice"
+  }
+  set x [expr {$core_left + $west_strip}]
+  set y [expr {$core_bottom + $slice * $band + ($band - $delay_height) / 2}]
+  set y [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# History memory
+# At the north edge, west of the middle. MY puts its pins on the east edge,
+# facing the ring node under the ring pins.
+set middle [expr {$core_left + $core_width / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set x [expr {$middle - $history_gap - $width}]
+  set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+  set y [expr {$core_bottom + floor(($core_height - $height) / $row_height) * $row_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Taps and the keep-out around the memories
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Every row piece, the short ones west of the delay memories too, must hold
+# a tap of its own
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+  dict lappend taps [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+}
+set untapped 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set found 0
+  if {[dict exists $taps [$box yMin]]} {
+    foreach x [dict get $taps [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set found 1
+        break
+      }
+    }
+  }
+  if {!$found} {
+    puts "Row [$row getName] at [expr {[$box yMin] / double($dbu)}] um holds no tap"
+    incr untapped
+  }
+}
+if {$untapped} {
+  error "$untapped rows hold no tap"
+}
+
+# Pins
+# Symbols in lane order from the south end, west in and east out; the
+# north edge holds the core clock and enable in the middle, the core reset
+# west of them and the ring to the east, over the ring node; test ports go
+# south.
+proc place_row {names layer edge from to} {
+  set count [llength $names]
+  set step [expr {($to - $from) / $count}]
+  set pitch 0.048
+  set offset 0.012
+  set index 0
+  foreach name $names {
+    set at [expr {$from + ($index + 0.5) * $step}]
+    set at [expr {$offset + round(($at - $offset) / $pitch) * $pitch}]
+    switch $edge {
+      west  { set location [list 0.042 $at]; set size {0.084 0.024} }
+      east  { set location [list [expr {$::die_right - 0.042}] $at]; set size {0.084 0.024} }
+      north { set location [list $at [expr {$::die_top - 0.042}]]; set size {0.024 0.084} }
+      south { set location [list $at 0.042]; set size {0.024 0.084} }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    incr index
+  }
+}
+set die_right [expr {$core_right + $core_margin}]
+set die_top [expr {$core_top + $core_margin}]
+
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+place_row [bus sym_in 256] $pin_layer_side west $core_bottom $core_top
+place_row [bus sym_out 256] $pin_layer_side east $core_bottom $core_top
+
+set ring_pins [concat ring_clk ring_rst_n ring_in_valid [bus ring_in_data 48] \
+  ring_out_valid [bus ring_out_data 48] [bus ring_node_id 6]]
+place_row {rst_n adv_en clk} $pin_layer_top north [expr {$middle - 1.5}] [expr {$middle + 0.5}]
+place_row $ring_pins $pin_layer_top north [expr {$middle + $history_gap}] [expr {$core_right - 2}]
+
+set test_pins [concat scan_en test_mode [bus scan_in 8] [bus scan_out 8]]
+place_row $test_pins $pin_layer_top south [expr {$middle - 10}] [expr {$middle + 10}]
+
+save_stage 1_floorplan
