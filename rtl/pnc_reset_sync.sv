@@ -9,6 +9,7 @@ module pnc_reset_sync #(
 );
 
   logic [STAGES-1:0] stage;
+  logic              test_mode_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -18,7 +19,20 @@ module pnc_reset_sync #(
     end
   end
 
-  // Scan controls the reset straight from the pin in test mode
-  assign rst = test_mode ? !rst_n : !stage[STAGES-1];
+  // Test-mode bypass as kit cells: rst = test_mode ? !rst_n : !stage.
+  // Synthesis would otherwise merge the select into shared gates, where
+  // case analysis on test_mode can no longer cut the pin's direct path.
+  INVx1_ASAP7_75t_L u_test_mode_n (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AOI22xp5_ASAP7_75t_L u_select (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (test_mode_n),
+    .B2 (stage[STAGES-1]),
+    .Y  (rst)
+  );
 
 endmodule
