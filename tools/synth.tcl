@@ -41,6 +41,11 @@ set_keep_registers
 
 read_rtl -top $top {*}$::env(RTL_FILES)
 link_design
+
+# The reset synchronizers' test-mode select is built from kit cells in the
+# RTL, so that case analysis on test_mode cuts the reset pins' direct path
+set_dont_touch [get_cells -hierarchical {*u_select *u_test_mode_n}]
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
