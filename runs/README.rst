@@ -1,0 +1,53 @@
+====
+Runs
+====
+
+One row for each run that decided something, newest last. WNS and TNS are
+setup at SS in ``func`` with the 5% derates and the uncertainty, hold is the
+worst hold slack, and area is the cell area with the macros. Figures before
+the clock tree use ideal clocks. The records beside this file give the
+paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `r01 <r01_first_synthesis.rst>`_
+     - 0d1fc0d
+     - synthesis, TONE_TAPS 8
+     - 30,094
+     - -102 (estimate)
+     - -12,499 (estimate)
+     -
+     -
+     -
+     - 6,123
+   * - `r02 <r02_first_placement.rst>`_
+     - 0d1fc0d
+     - detailed placement, TONE_TAPS 16
+     - 36,254
+     - +3.1
+     - 0
+     - +10.5
+     -
+     -
+     - 7,448
+   * - `r03 <r03_reset_select.rst>`_
+     - 77c55e5
+     - synthesis
+     - 35,202
+     - -82 (estimate)
+     - -8,066 (estimate)
+     -
+     -
+     -
+     - 6,777
