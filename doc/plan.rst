@@ -457,3 +457,71 @@ chains: 0 to 6 on ``clk``, balanced by length, and 7 on ``ring_clk``. Chains are
 stitched by placement after a first global placement. The synchronizers'
 flops stay out of the chains. The scan ports are declared in the RTL with
 outputs tied low.
+
+Floorplan
+=========
+
+Symbols flow from west to east, so the floorplan is cut into four
+horizontal bands, one per slice, with lane 0 at the south end of the west
+and east edges. The four delay macros stand in one column near the west
+core edge, one in each band, at R0 so that their pins face west. West of the
+column a strip holds the input port registers, the partial sums and room for
+hold buffers in front of the macro pins; it is sized from what it holds
+(about 9 um). The tone path (final sum, filter, PLL, interpolator) is placed
+in the middle of the core, so that the phase fan-out to the eight tables is
+at most half the core's height, and each slice's tables and derotators fill
+its band east of the middle, with the output registers along the east edge.
+The history macro sits at the north edge near the middle, mirrored so that
+its pins face east towards the ring node under the ring pins. ``adv_en`` and
+``clk`` enter at the middle of the north edge, and the enable tree runs down
+the middle with a branch into each band.
+
+The outline is sized at 56% starting utilization from the synthesized,
+scan-mapped cell area plus the macros, with the height about 1.4 times the
+width. The four delay macros in one column are 4 x 33.6 = 134.4 um tall, so
+the column sets the least core height; the exact outline is stated at RTL
+freeze.
+
+Signals route on M2 to M7 (M1 holds the cells' pins and rails), and M8 and
+M9 carry power only. The power grid has M1 and M2 rails, M5 and M6 straps,
+and M7, M8 and M9 straps up to the block's power pins on M9, with M5 straps
+over each macro.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+     - Derivation
+   * - ``sym_in`` pin to port register
+     - 464 ps before OCV
+     - 888.9 - 400 (input delay) - 25 (uncertainty)
+   * - ``adv_en`` pin to ``adv_q``
+     - 374 ps before OCV
+     - 888.9 - 490 - 25
+   * - ``adv_q`` to every enable
+     - about 620 ps
+     - 888.9 - 25 - 70 (clock to output) - 50 (enable setup) - 80 (early
+       clock of the gates) - 45 (OCV); the SRAM enables, whose clocks lead,
+       have about 640
+   * - port register to ``sym_out`` pin
+     - 509 ps before OCV
+     - 888.9 - 355 - 25
+   * - port register skew
+     - 30 ps of the mean
+     - the lesser of 5% of the period (44 ps) and 30 ps, as sign-off holds
+       ASAP7
+   * - ring ports
+     - 2.0 ns in, 2.0 ns out
+     - of the 5 ns ring period, less 150 ps uncertainty
+   * - PLL loop delay
+     - 6 cycles
+     - one stage each for the table, two for the multiply, one for
+       normalisation, the loop filter and the accumulators; the limit is 7
+   * - static IR drop
+     - 3% per rail
+     - at the block's M9 pins, with 4 mW for each 1R1W macro and 3 mW for
+       the history macro; the hub's own grid drop comes on top
