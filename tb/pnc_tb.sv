@@ -42,6 +42,7 @@ module pnc_tb;
   localparam int CR_FETCH = 4;
   localparam int CR_ACCESS_AFTER = 8;
   localparam int CR_FETCH_IN_FLIGHT = 16;
+  localparam int CR_STATUS_PROBE = 32;
 
   localparam int RR_APPLY_IN_FLIGHT = 1;
   localparam int RR_PROBE = 2;
@@ -57,6 +58,7 @@ module pnc_tb;
   localparam int MAX_OPS = 8192;
   localparam int MAX_LINES = 4096;
   localparam int POLLS = 200;
+  localparam int STATUS_READS = 20;
 
   // ports
   logic         clk = 1'b0;
@@ -854,6 +856,60 @@ module pnc_tb;
     wait_landed(count);
   endtask
 
+  // APPLY status read in every ring cycle as the core reset ends, with no
+  // write to APPLY. Once the core is seen out of reset, only the cycle that
+  // holds the link reset longer and the cycle of the automatic start may
+  // show config_needed with no transfer in flight.
+  task automatic release_with_status_probe(input int count);
+    int          tags [STATUS_READS];
+    bit          valid;
+    logic [47:0] flit;
+    longint      first;
+    longint      released;
+    logic [31:0] status;
+    bit          seen_out;
+    int          waiting;
+
+    ring_sync();
+    first = ring_cycle;
+    for (int index = 0; index < STATUS_READS; index++) begin
+      ring_push(1'b1, {2'd1, node_id, ADDR_APPLY, 32'h0}, 32'h0, 32'h0, 1'b0, tags[index]);
+    end
+    repeat (3) @(ring_tick);
+    release_core_reset();
+    released = ring_cycle;
+    ring_wait(tags[STATUS_READS - 1], valid, flit);
+
+    seen_out = 1'b0;
+    waiting = 0;
+    for (int index = 0; index < STATUS_READS; index++) begin
+      longint driven;
+      ring_wait(tags[index], valid, flit);
+      if (!valid) fail($sformatf("APPLY status read %0d as the core reset ends got no response", index));
+      status = flit[31:0];
+      driven = first + index;
+      if (driven < released - 1 && !status[2]) begin
+        fail($sformatf("APPLY status read %0d, before rst_n rose, is %08x: core_in_reset clear", index, status));
+      end
+      if (driven >= released + 4 && status[2]) begin
+        fail($sformatf("APPLY status read %0d, %0d ring cycles after rst_n rose, still shows the core in reset (%08x)",
+                       index, driven - released, status));
+      end
+      if (int'(status[15:8]) > count) begin
+        fail($sformatf("APPLY status read %0d counts %0d transfers, expected at most %0d", index, status[15:8], count));
+      end
+      if (!status[2]) seen_out = 1'b1;
+      if (seen_out && status[3] && !status[0]) begin
+        waiting++;
+        if (waiting > 2) begin
+          fail($sformatf("APPLY status read %0d (%08x): the core has left reset and needs configuration for %0d ring cycles, and no transfer starts",
+                         index, status, waiting));
+        end
+      end
+    end
+    if (!seen_out) fail("APPLY status never shows the core out of reset after rst_n rose");
+  endtask
+
   task automatic core_reset(input int flags, input int count);
     int          tag;
     bit          valid;
@@ -908,6 +964,8 @@ module pnc_tb;
       reset_adv = 1'b0;
       ring_wait(tag, valid, flit);
       fetch_wait_either(32'h0000_020A, 32'h0000_0202, 64'h0, "fetch as the core reset ends");
+    end else if ((flags & CR_STATUS_PROBE) != 0) begin
+      release_with_status_probe(count);
     end else begin
       release_core_reset();
     end

@@ -81,6 +81,7 @@ CR_APPLY_IN_FLIGHT = 2
 CR_FETCH = 4
 CR_ACCESS_AFTER = 8
 CR_FETCH_IN_FLIGHT = 16
+CR_STATUS_PROBE = 32
 
 # test pins and ring traffic
 MODE_TEST = 1
@@ -496,6 +497,18 @@ def build_reset_core(main):
     model.core_reset()
     script.op(OP_CORE_RESET, CR_FETCH_IN_FLIGHT, model.read_register(ADDR_APPLY) >> 8)
     script.fetch(2)
+
+    # no write to APPLY after this reset: the automatic apply alone brings
+    # the core back with the shadows, as one transfer that starts as soon as
+    # the link is up (APPLY status read in every ring cycle)
+    script.op(OP_IDLE, 0, 20)
+    model.core_reset()
+    script.op(OP_CORE_RESET, CR_STATUS_PROBE, model.read_register(ADDR_APPLY) >> 8)
+    script.fetch(2)
+    script.stimulus_start(main_stimulus())
+    script.expect(1, len(script.vectors))
+    script.steps(100, 0, script.vectors)
+    script.fetch(2)
     return script
 
 
@@ -896,6 +909,10 @@ def build_rounding():
     return script
 
 
+# a lock threshold that the settled loop's error keeps crossing
+LOW_THRESHOLD = 64
+
+
 def build_lock(main):
     script = Script("lock")
     model = script.model
@@ -966,9 +983,52 @@ def build_lock(main):
     if not (status["locked"] and status["frozen"] and lost_at):
         raise SystemExit("lock: no loss of lock and relock around the phase step")
     script.fetch(3)
-    print("lock: locked by step %d, theta moves at step %d, loss of lock stamped %d"
-          % (locked_at, moved, lost_at))
+
+    # LOCK.length 0: the loop counts as locked whatever the counter does, so
+    # a low threshold that the error keeps crossing brings no trigger
+    script.write(ADDR_LOCK, LOW_THRESHOLD)
+    script.apply()
+    script.history_command(2)
+    falls = count_falls(script, 300)
+    if falls < 10:
+        raise SystemExit("lock: the lock counter falls only %d times with length 0" % falls)
+    for _ in range(3):
+        check_same(script.steps(100), main, done, "lock")
+        done += 100
+        script.fetch(1)
+        script.fetch(3)
+        script.fetch(5)
+    if model.status()["trigger_stamp"] != lost_at or not model.status()["armed"]:
+        raise SystemExit("lock: the model triggers with LOCK.length 0")
+
+    # the same threshold with length 1: the next fall is a loss of lock
+    script.write(ADDR_LOCK, LOW_THRESHOLD | 1 << 16)
+    script.apply()
+    check_same(script.steps(100), main, done, "lock")
+    done += 100
+    script.fetch(1)
+    script.fetch(3)
+    loss_at = model.status()["trigger_stamp"]
+    if loss_at == lost_at:
+        raise SystemExit("lock: no loss of lock with length 1")
+    print("lock: locked by step %d, theta moves at step %d, loss of lock stamped %d; "
+          "with length 0 the counter falls %d times in 300 steps and nothing triggers; "
+          "with length 1 the loss is stamped %d"
+          % (locked_at, moved, lost_at, falls, loss_at))
     return script
+
+
+def count_falls(script, count):
+    """Times the lock counter drops from above 0 to 0 in the next steps."""
+    model = copy.deepcopy(script.model)
+    stimulus = copy.deepcopy(script.stimulus)
+    falls = 0
+    for _ in range(count):
+        before = model.status()["lock_count"]
+        model.step(stimulus.next())
+        if before and not model.status()["lock_count"]:
+            falls += 1
+    return falls
 
 
 def write_file(path, text, check):
