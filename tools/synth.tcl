@@ -48,6 +48,25 @@ set_dont_touch [get_cells -hierarchical {*u_select *u_test_mode_n}]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# gatesyn's case analysis cuts a path only at the held pin, so it would
+# still time each reset pin through its synchronizer's select into all the
+# logic behind it, which test_mode = 0 closes for the layout and sign-off
+# timers. Those paths are cut here; the synchronizers' clears stay timed.
+set beyond_select {}
+foreach cell [concat [all_registers] [get_cells -hierarchical *.u_icg]] {
+  set name [get_full_name $cell]
+  if {![string match u_ctrl.u_sync_reset.stage* $name] && ![string match u_ring.u_sync_reset.stage* $name]} {
+    lappend beyond_select $cell
+  }
+}
+set_false_path -from [get_ports {rst_n ring_rst_n}] -to $beyond_select
+
+# Synthesis times with a late derate 5% over the layout's, as room for the
+# clock tree and the wires. Without it the tone filter's sums of products
+# came out as ripples of adder cells that met the clock by the estimate
+# alone and missed it after the tree.
+set_timing_derate -late 1.10 -cell_delay
+
 synthesize -stages $out/stages
 report_results > $out/synth.rpt
 report_cell_usage > $out/cells.rpt

@@ -4,9 +4,11 @@
 SYNTHESIS ?= gatesyn
 SYNTHESIZE = $(SYNTHESIS) tools/synth.tcl
 
-# Floorplan, power grid, scan and placement
+# Floorplan, power grid, scan, placement, clock tree and routing. The
+# layout scripts take laypnr's own options from layout_options.tcl.
 LAYOUT ?= laypnr
 LAYOUT_RUN = $(LAYOUT) -exit -no_splash
+export LAYOUT_OPTIONS := tools/layout_options.tcl
 
 # Equivalence check
 # eqcheck refuses paths through links and inputs in its own folder, so it
@@ -48,3 +50,10 @@ equiv: $(FLOW_DIR)/$(EQUIV_STAGE).odb
 	  "log_file: equiv.log" \
 	  "budget_wall_s: 1800" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1
+
+# The team's tools come with the machine, not from a package registry
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(EQUIV) $(SIMULATOR); do \
+	  command -v $$tool > /dev/null || { echo "not installed: $$tool"; exit 1; }; \
+	done
