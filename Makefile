@@ -5,10 +5,12 @@ THREADS ?= 8
 BUILD ?= build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
+STAMP_DIR := $(FLOW_DIR)/inputs
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+FUNC_SDC := constraints/func.sdc constraints/common.sdc
+SHIFT_SDC := constraints/shift.sdc constraints/common.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 export DESIGN THREADS PLATFORM_DIR FLOW_DIR SYNTH_DIR SYNTH_NETLIST RTL_FILES
@@ -17,34 +19,62 @@ export SYNTH_SDC := constraints/func.sdc
 # Each stage's time goes into its log
 TIMED = /usr/bin/time -f "%e s wall, %M kB" -a -o
 
-.PHONY: all synth floorplan pdn scan_swap place stitch detail_place picture clean
+.PHONY: all synth floorplan pdn scan_swap place stitch detail_place clock_tree tree_repair \
+  global_route detail_route finish eco final gds picture clean FORCE
 .DELETE_ON_ERROR:
 
-all: detail_place
+all: gds
 
 include tools/tools.mk
+
+# Rebuilding by content
+# A stage depends on a stamp that lists the hashes of its inputs and the
+# command that runs it. The stamp is rewritten only when that list changes,
+# so a stage is redone when its inputs' content changes, not their dates:
+# a fresh checkout over a surviving build folder redoes nothing.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
+	$(call write_stamp,$(SYNTHESIZE))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	mkdir -p $(SYNTH_DIR)
 	$(TIMED) $(SYNTH_DIR)/synth.log $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1
 
-# Layout stages, each from the database of the one before
-STAGE_DEPS := flow/settings.tcl $(SDC_FILES)
+# Layout stages, each from the database of the one before: name, script,
+# database or netlist read, and other files the stage reads
+STAGE_DEPS := flow/settings.tcl tools/layout_options.tcl $(FUNC_SDC)
 
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(STAGE_DEPS)
-$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl $(STAGE_DEPS)
-$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl $(STAGE_DEPS)
-$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_scan_swap.odb flow/global_place.tcl $(STAGE_DEPS)
-$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl $(STAGE_DEPS)
-$(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl $(STAGE_DEPS)
+define stage
+$(STAMP_DIR)/$(1).sha256: $(3) flow/$(2).tcl $(4) $(STAGE_DEPS) FORCE
+	$$(call write_stamp,$(LAYOUT_RUN) flow/$(2).tcl)
 
-$(FLOW_DIR)/%.odb:
+$(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha256
 	mkdir -p $(FLOW_DIR)/logs
-	rm -f $(FLOW_DIR)/logs/$*.log
-	$(TIMED) $(FLOW_DIR)/logs/$*.log $(LAYOUT_RUN) $(filter flow/%.tcl,$(filter-out flow/settings.tcl,$^)) >> $(FLOW_DIR)/logs/$*.log 2>&1
+	rm -f $(FLOW_DIR)/logs/$(1).log
+	$(TIMED) $(FLOW_DIR)/logs/$(1).log $(LAYOUT_RUN) flow/$(2).tcl >> $(FLOW_DIR)/logs/$(1).log 2>&1
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call stage,2_pdn,pdn,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage,3_scan_swap,scan_swap,$(FLOW_DIR)/2_pdn.odb))
+$(eval $(call stage,4_global_place,global_place,$(FLOW_DIR)/3_scan_swap.odb))
+$(eval $(call stage,5_scan_stitch,scan_stitch,$(FLOW_DIR)/4_global_place.odb))
+$(eval $(call stage,6_detail_place,detail_place,$(FLOW_DIR)/5_scan_stitch.odb,flow/report.tcl))
+$(eval $(call stage,7_clock_tree,clock_tree,$(FLOW_DIR)/6_detail_place.odb))
+$(eval $(call stage,8_tree_repair,tree_repair,$(FLOW_DIR)/7_clock_tree.odb,flow/report.tcl $(SHIFT_SDC)))
+$(eval $(call stage,9_global_route,global_route,$(FLOW_DIR)/8_tree_repair.odb,flow/report.tcl $(SHIFT_SDC)))
+$(eval $(call stage,10_detail_route,detail_route,$(FLOW_DIR)/9_global_route.odb,flow/report.tcl))
+$(eval $(call stage,11_finish,finish,$(FLOW_DIR)/10_detail_route.odb))
+$(eval $(call stage,12_eco,eco,$(FLOW_DIR)/11_finish.odb,flow/report.tcl $(SHIFT_SDC)))
+$(eval $(call stage,13_final,final,$(FLOW_DIR)/12_eco.odb))
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -52,14 +82,40 @@ scan_swap: $(FLOW_DIR)/3_scan_swap.odb
 place: $(FLOW_DIR)/4_global_place.odb
 stitch: $(FLOW_DIR)/5_scan_stitch.odb
 detail_place: $(FLOW_DIR)/6_detail_place.odb
+clock_tree: $(FLOW_DIR)/7_clock_tree.odb
+tree_repair: $(FLOW_DIR)/8_tree_repair.odb
+global_route: $(FLOW_DIR)/9_global_route.odb
+detail_route: $(FLOW_DIR)/10_detail_route.odb
+finish: $(FLOW_DIR)/11_finish.odb
+eco: $(FLOW_DIR)/12_eco.odb
+final: $(FLOW_DIR)/13_final.odb
 
-# Picture of the placed layout
+# GDS: the final DEF merged with the kit's cell layouts
+GDS := $(FLOW_DIR)/final.gds
+gds: $(GDS)
+
+$(STAMP_DIR)/gds.sha256: $(FLOW_DIR)/13_final.odb flow/merge_gds.py FORCE
+	$(call write_stamp,klayout flow/merge_gds.py)
+
+$(GDS): $(STAMP_DIR)/gds.sha256
+	rm -f $(FLOW_DIR)/logs/gds.log
+	$(TIMED) $(FLOW_DIR)/logs/gds.log klayout -zz -r flow/merge_gds.py -rd platform=$(PLATFORM_DIR) \
+	  -rd def_file=$(FLOW_DIR)/final.def -rd gds=$@ >> $(FLOW_DIR)/logs/gds.log 2>&1
+
+# Picture of the final layout
 PICTURE_TOOL ?= openroad
 picture: $(FLOW_DIR)/$(DESIGN).png
 
-$(FLOW_DIR)/$(DESIGN).png: $(FLOW_DIR)/6_detail_place.odb flow/picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/6_detail_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.15 \
+$(STAMP_DIR)/picture.sha256: $(FLOW_DIR)/13_final.odb flow/picture.tcl FORCE
+	$(call write_stamp,$(PICTURE_TOOL) flow/picture.tcl)
+
+$(FLOW_DIR)/$(DESIGN).png: $(STAMP_DIR)/picture.sha256
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
 	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+FORCE:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+include signoff/checks.mk

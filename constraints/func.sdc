@@ -13,24 +13,6 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] common.sdc]
 
-# Reset bypasses
-# Each reset synchronizer hands its raw input straight to its output in test
-# mode. With test_mode at 0 only the synchronized reset leaves it, but
-# synthesis folds the bypass into gates that case analysis can't close. So
-# here a reset pin reaches the registers and clock gates of its own clock
-# only through its synchronizer, and every other such path is false.
-proc reset_targets {clock synchronizer} {
-  set found {}
-  foreach cell [concat [all_registers -clock $clock] [get_cells *.u_icg]] {
-    if {![string match $synchronizer.* [get_full_name $cell]]} {
-      lappend found $cell
-    }
-  }
-  return $found
-}
-set_false_path -from [get_ports rst_n] -to [reset_targets clk u_ctrl.u_sync_reset]
-set_false_path -from [get_ports ring_rst_n] -to [reset_targets ring_clk u_ring.u_sync_reset]
-
 # Port budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
@@ -61,19 +43,20 @@ set_input_delay {*}$ring -max $ring_share [get_ports ring_node_id*]
 set_input_delay {*}$ring -min 0 [get_ports ring_node_id*]
 
 # Resets
-# Both are asserted asynchronously and released through a synchronizer in
-# the domain they reset. Beside the common share of the period, each is
-# bounded by one period of its own domain, and removal is left to the
-# synchronizer. The ring reset also reaches the control unit, through the
-# link reset that the ring node sends, and keeps the ring's bound there.
+# Both are asserted asynchronously, at the common share of the period
 set_input_delay {*}$core -max $core_share [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$ring -max $ring_share [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency 888.889 -from [get_ports rst_n] -to [get_cells u_ctrl.u_sync_reset.*]
+
+# Each reset is released through a synchronizer in its own domain. With
+# test_mode at 0 the synchronizer's select passes only its last stage, so a
+# reset pin reaches nothing but the clears of its own synchronizer. That
+# path is bounded by one period of the domain, and removal is left to the
+# synchronizer, so it gets no hold check.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_cells u_ctrl.u_sync_reset.stage*]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n] \
-  -to [concat [get_cells u_ring.u_sync_reset.*] [unit_registers u_ctrl]]
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n] -to [get_cells u_ring.u_sync_reset.stage*]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Test ports; chain 7 runs on the ring clock

@@ -22,6 +22,13 @@ set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data* ring_node_id*
 set core_outputs [get_ports {sym_out* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set ring_outputs [get_ports {ring_out* scan_out[7]}]
 
+# Resets
+# Both stay inactive through a shift, and each is released through its own
+# synchronizer, which is built to take the release at any time, so removal
+# at its stages is not checked
+set_false_path -hold -from [get_ports rst_n] -to [get_cells u_ctrl.u_sync_reset.stage*]
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells u_ring.u_sync_reset.stage*]
+
 # Every port at 4 ns
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs

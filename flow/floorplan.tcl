@@ -44,15 +44,16 @@ set core_area [expr {($cell_area + $memory_area) / $utilization}]
 set sites [expr {int(ceil(sqrt($core_area / $aspect) / $site_width))}]
 set rows [expr {int(ceil($aspect * $sites * $site_width / $row_height))}]
 
-# Each slice band must hold its delay memory and two rows more. Where the
-# column is taller than the core, the core grows to it and narrows, so the
-# utilization holds and the aspect rises.
+# The four delay memories stand abutted in one column at the core's bottom
+# edge, with room to move up onto the tracks. Where the column is taller
+# than the core, the core grows to it and narrows, so the utilization holds
+# and the aspect rises.
 set delay_height [expr {double([[$db findMaster fakeregfile_128x64] getHeight]) / $dbu}]
-set band_rows [expr {int(ceil($delay_height / $row_height)) + 2}]
-if {$rows < 4 * $band_rows} {
-  set rows [expr {4 * $band_rows}]
+set column_rows [expr {int(ceil((4 * $delay_height + $memory_pin_pitch) / $row_height))}]
+if {$rows < $column_rows} {
+  set rows $column_rows
   set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-  puts [format "Floorplan: the delay column sets the height, aspect %.2f" \
+  puts [format "Floorplan: the delay column sets the height, aspect %.3f" \
     [expr {$rows * $row_height / ($sites * $site_width)}]]
 }
 set core_width [expr {$sites * $site_width}]
@@ -69,20 +70,55 @@ initialize_floorplan -site $site \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
+# Memory pins on the tracks
+# A memory moves by less than a track pitch, so that the centres of its M4
+# pins lie on the M4 tracks and under the M5 tracks. The pins stand three
+# tracks apart along the edge, and off the tracks the router's vias onto
+# them crowd each other.
+proc track_gap {layer axis at direction} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  set step [expr {[lindex $lines 1] - [lindex $lines 0]}]
+  set gap [expr {([lindex $lines 0] - $at) % $step}]
+  if {$direction eq "down" && $gap} {
+    set gap [expr {$gap - $step}]
+  }
+  return $gap
+}
+
+proc align_to_tracks {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      break
+    }
+  }
+  set dx [track_gap M5 x [expr {([$box xMin] + [$box xMax]) / 2}] $direction]
+  set dy [track_gap M4 y [expr {([$box yMin] + [$box yMax]) / 2}] $direction]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  $inst setPlacementStatus FIRM
+}
+
 # Delay memories
-# One per slice band, in a column behind the west strip that holds the
+# Slice 0 at the bottom, in the column behind the west strip that holds the
 # input registers. R0 leaves their pins on the west edge, facing the strip.
-set band [expr {$core_height / 4}]
+set delay_memories {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
   if {![regexp {u_slice\\?\[(\d+)\\?\]} [$inst getName] -> slice]} {
     error "delay memory [$inst getName] belongs to no slice"
   }
-  set x [expr {$core_left + $west_strip}]
-  set y [expr {$core_bottom + $slice * $band + ($band - $delay_height) / 2}]
-  set y [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
-  $inst setPlacementStatus FIRM
+  dict set delay_memories $slice $inst
+}
+set y $core_bottom
+foreach slice [lsort -integer [dict keys $delay_memories]] {
+  set inst [dict get $delay_memories $slice]
+  place_macro -macro_name [$inst getName] -location [list [expr {$core_left + $west_strip}] $y] -orientation R0 -exact
+  align_to_tracks $inst up
+  set y [expr {double([[$inst getBBox] yMax]) / $dbu}]
 }
 
 # History memory
@@ -94,15 +130,40 @@ foreach inst [$block getInsts] {
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
   set x [expr {$middle - $history_gap - $width}]
-  set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
-  set y [expr {$core_bottom + floor(($core_height - $height) / $row_height) * $row_height}]
+  set y [expr {$core_top - $height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
-  $inst setPlacementStatus FIRM
+  align_to_tracks $inst down
+}
+
+# Routing keep-out over the memory pins
+# The pins stand 0.144 um apart between the memory's own M4 supply bars. A
+# via dropped onto one from M5 crowds its neighbours and the bars, which
+# left over 800 faults along the delay column; reached from the side on M4,
+# every pin routes clean. M5 over the pin column is therefore closed.
+set tech [$db getTech]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set pins_left [$box xMax]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pins_left [expr {min($pins_left, [[$iterm getBBox] xMin])}]
+    }
+  }
+  set width [expr {round($memory_pin_keepout * $dbu)}]
+  if {$pins_left == [$box xMin]} {
+    set x1 [$box xMin]
+    set x2 [expr {[$box xMin] + $width}]
+  } else {
+    set x1 [expr {[$box xMax] - $width}]
+    set x2 [$box xMax]
+  }
+  odb::dbObstruction_create $block [$tech findLayer M5] $x1 [$box yMin] $x2 [$box yMax]
 }
 
 # Taps and the keep-out around the memories
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # Every row piece, the short ones west of the delay memories too, must hold
 # a tap of its own

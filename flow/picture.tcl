@@ -8,8 +8,12 @@ foreach lef [concat $cell_lefs $memory_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and memories only: the power grid and the rails would cover them
+# Cells and memories: the power grid, the rails and the routes would cover
+# them
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
 save_image -resolution $::env(PICTURE_RESOLUTION) \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} {*}$hidden \
   $::env(PICTURE_PNG)

@@ -6,6 +6,19 @@ set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir $flow_dir/reports
 set_thread_count $::env(THREADS)
 
+# Options that only the team's layout tool takes are bound in tools/, by
+# command; a step passes them on with tool_options
+set layout_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+  source $::env(LAYOUT_OPTIONS)
+}
+proc tool_options {command} {
+  if {[dict exists $::layout_options $command]} {
+    return [dict get $::layout_options $command]
+  }
+  return {}
+}
+
 # Kit views: slow corner, LVT and SLVT cells, then the two memories
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
@@ -25,6 +38,11 @@ foreach name $memory_masters {
   lappend libs $platform/lib/NLDM/$name.lib
 }
 set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
+
+# The fast corner, for hold. The memories have a typical view only, which
+# serves both corners.
+set fast_libs [lmap lib $libs { string map {_SS_ _FF_} $lib }]
 
 # Cells the layout steps may not add: the kit's weak sizes, scan and gate
 # cells, and flops without a scan twin
@@ -37,7 +55,13 @@ set aspect 1.4
 set core_margin 1.08
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
-set macro_halo 2.0
+set memory_pin_pitch 0.048
+
+# Keep-outs around the memories: beside them for the pins and their supply
+# straps, and two rows under the history memory. The delay memories abut,
+# so none lies between them.
+set macro_halo_x 2.0
+set macro_halo_y 0.54
 
 # The strip west of the delay memories holds, per band, the 64 port flops
 # and 20 partial-sum flops (84 x 0.36 um2), their adders (about 12 um2) and
@@ -45,6 +69,10 @@ set macro_halo 2.0
 # the rows filled that is 5 um, and the memory's halo and the end taps make
 # it 9.18 um (170 sites).
 set west_strip 9.18
+
+# Routing keep-out on M5 over each memory's pin column, as wide as the free
+# M4 margin at the memory's edge
+set memory_pin_keepout 0.1
 
 # Between the history memory's pins and the middle of the north edge, room
 # for the clock and advance enable pins and the enable register under them
@@ -84,11 +112,22 @@ set place_density 0.62
 set port_buffer BUFx2_ASAP7_75t_L
 
 # Reading a stage's database, with the functional constraints unless a
-# stage edits the netlist before it times anything
-proc load_stage {name {timing 1}} {
-  global libs flow_dir func_sdc dont_use platform signal_layers clock_layers
-  foreach lib $libs {
-    read_liberty $lib
+# stage edits the netlist before it times anything, at the slow corner or
+# at both
+proc load_stage {name {timing 1} {corners {}}} {
+  global libs fast_libs flow_dir func_sdc dont_use platform signal_layers clock_layers
+  if {$corners eq "both"} {
+    define_corners slow fast
+    foreach lib $libs {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $fast_libs {
+      read_liberty -corner fast $lib
+    }
+  } else {
+    foreach lib $libs {
+      read_liberty $lib
+    }
   }
   read_db $flow_dir/$name.odb
   if {$timing} {
@@ -105,7 +144,45 @@ proc load_stage {name {timing 1}} {
 
 proc save_stage {name} {
   global flow_dir
+  global_connect
   write_db $flow_dir/$name.odb
   write_def $flow_dir/$name.def
   write_verilog $flow_dir/$name.v
 }
+
+# Clock tree
+# LVT buffers, sized by load. The trunk runs on M5 and up, and its wires
+# are estimated as M5 rather than by the platform's clock default, which is
+# nearly three times as resistive.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+
+# The memories need 50 ps of hold on every input at every corner. Clocked
+# 50 ps before the registers at SS, which is about 30 ps at FF, they meet
+# most of it with the flops' own clock-to-output. Their buffer is fed from
+# a tree net that passes within memory_clock_reach (um) of their pins.
+set memory_clock_lead 50
+set memory_clock_reach 60
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Repair behind the tree: what setup and hold keep in hand for the routes
+# and the extraction to come
+set setup_margin 10
+set hold_margin 5
+
+# Hold repair may take the kit's delay cells, which the bar on weak sizes
+# above would keep out, so that an input short by 20 ps gets one cell
+# rather than a chain of buffers
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use $::hold_cells
+}
+
+# Routing and finish. Filler comes in both thresholds, since it must match
+# the implant of the cells beside it.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $platform/rcx_patterns.rules
+lassign [split $signal_layers -] bottom_layer top_layer
