@@ -1,0 +1,183 @@
+# Own checks of the layout and the netlists, and the CI run
+
+include tools/sim.mk
+
+CHECK_DIR := $(BUILD)/checks
+
+# The layout under check: the final one once it exists, else the placed and
+# stitched stage. The final layout's parasitics are those extracted after
+# the ECO. The starting utilization is read on the floorplan after the scan
+# swap, whose netlist sized the core.
+CHECK_STAGE ?= $(if $(wildcard $(FLOW_DIR)/13_final.odb),13_final,6_detail_place)
+CHECK_START_STAGE ?= 3_scan_swap
+CHECK_DEF = $(FLOW_DIR)/$(CHECK_STAGE).def
+CHECK_NETLIST = $(FLOW_DIR)/$(CHECK_STAGE).v
+CHECK_SPEF = $(firstword $(wildcard $(FLOW_DIR)/$(CHECK_STAGE).spef \
+  $(if $(filter 13_final,$(CHECK_STAGE)),$(FLOW_DIR)/12_eco.spef)))
+CHECK_START_DEF = $(FLOW_DIR)/$(CHECK_START_STAGE).def
+
+# Every stage writes its DEF and netlist beside its database
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+$(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb ;
+
+# A check script in the layout tool: figures and verdict go to the console,
+# the whole log into the build folder
+define layout_check
+	@mkdir -p $(CHECK_DIR)
+	@echo "== $(1)"
+	@$(2) $(LAYOUT_RUN) signoff/checks/$(1).tcl > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
+	  grep -vE '^(\[|read |wrote |generated-by)' $(CHECK_DIR)/$(1).log; exit $$status
+endef
+
+.PHONY: checks check-floorplan check-utilization check-slvt check-loop-delay \
+  check-clock-tree check-aspect check-four-state check-scan-shift check-placed
+
+OWN_CHECKS := check-floorplan check-utilization check-slvt check-loop-delay check-clock-tree \
+  check-aspect check-four-state check-scan-shift
+
+# Each check runs, whatever the others give
+checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$$check failed"; fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Floorplan, pins, memories, chains and layers
+check-floorplan: $(CHECK_DEF) $(CHECK_START_DEF)
+	$(call layout_check,floorplan,CHECK_DEF=$(CHECK_DEF) CHECK_START_DEF=$(CHECK_START_DEF))
+
+check-utilization: $(CHECK_DEF) $(CHECK_START_DEF)
+	$(call layout_check,utilization,CHECK_DEF=$(CHECK_DEF) CHECK_START_DEF=$(CHECK_START_DEF))
+
+check-slvt: $(CHECK_DEF)
+	$(call layout_check,slvt,CHECK_DEF=$(CHECK_DEF))
+
+check-loop-delay: $(CHECK_DEF)
+	$(call layout_check,loop_delay,CHECK_DEF=$(CHECK_DEF))
+
+check-clock-tree: $(CHECK_DEF)
+	$(call layout_check,clock_tree,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF))
+
+check-aspect: $(CHECK_DEF)
+	$(call layout_check,aspect,CHECK_DEF=$(CHECK_DEF))
+
+# Constraints, memories and supplies of a placed database. The stage is
+# the one after the chains are stitched, because the equivalence check
+# refuses a netlist with open scan inputs.
+PLACED_STAGE ?= 5_scan_stitch
+
+MODE_SDC := constraints/func.sdc constraints/shift.sdc
+
+check-placed: $(FLOW_DIR)/$(PLACED_STAGE).odb
+	$(call layout_check,placed,CHECK_DB=$(FLOW_DIR)/$(PLACED_STAGE).odb CHECK_SDC="$(MODE_SDC)")
+
+# Four-state run of the RTL, with own models of the kit cells it instantiates
+KIT_CELL_MODELS := $(sort $(wildcard tb/cells/*.sv))
+
+check-four-state: $(RTL_FILES) $(KIT_CELL_MODELS) tb/pnc_xcheck_tb.sv
+	@mkdir -p $(CHECK_DIR)
+	@echo "== four_state"
+	@printf '%s\n' $(RTL_FILES) $(KIT_CELL_MODELS) tb/models/*.sv tb/pnc_xcheck_tb.sv > $(CHECK_DIR)/four_state.f
+	@$(call simulate,$(CHECK_DIR)/four_state.f,pnc_xcheck_tb) > $(CHECK_DIR)/four_state.log 2>&1; status=$$?; \
+	  grep -vE 'warning' $(CHECK_DIR)/four_state.log | tail -n 12; \
+	  test $$status -eq 0 && grep -q '^XCHECK PASS' $(CHECK_DIR)/four_state.log
+
+# Scan shift through every chain of the netlist. Cells are modelled from
+# their Liberty functions, which leave out the clock gates: every size of
+# gate takes the model in tb/cells. Cells without pins (taps) hold no logic
+# and are left out of the netlist, and the memories, which no chain enters,
+# give unknown data.
+SCAN_DIR := $(CHECK_DIR)/scan
+CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+$(SCAN_DIR)/cells.v:
+	mkdir -p $(SCAN_DIR)
+	yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
+	  > $(SCAN_DIR)/cells.log 2>&1
+
+$(SCAN_DIR)/netlist.v: $(CHECK_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	sed -E '/^\s*\S+\s+\S+\s*\(\);\s*$$/d' $< > $@
+
+$(SCAN_DIR)/gates.v: $(SCAN_DIR)/netlist.v
+	for cell in $$(grep -oE '\bICG\w+_ASAP7_75t_\w+' $< | sort -u | grep -vx 'ICGx1_ASAP7_75t_L'); do \
+	  printf 'module %s (input CLK, input ENA, input SE, output GCLK);\n  ICGx1_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n' $$cell; \
+	done > $@
+
+$(SCAN_DIR)/chains.txt: $(CHECK_DEF)
+	$(call layout_check,chains,CHECK_DEF=$(CHECK_DEF) CHECK_CHAINS=$@)
+
+check-scan-shift: $(SCAN_DIR)/cells.v $(SCAN_DIR)/gates.v $(SCAN_DIR)/netlist.v $(SCAN_DIR)/chains.txt tb/pnc_scan_tb.sv
+	@echo "== scan_shift"
+	@printf '%s\n' $(SCAN_DIR)/cells.v $(SCAN_DIR)/gates.v tb/cells/ICGx1_ASAP7_75t_L.sv tb/scan/*.sv \
+	  $(SCAN_DIR)/netlist.v tb/pnc_scan_tb.sv > $(SCAN_DIR)/scan.f
+	@$(call simulate,$(SCAN_DIR)/scan.f,pnc_scan_tb) \
+	  $$(awk '{ printf "+length%d=%d +invert%d=%d ", $$1, $$2, $$1, $$3 }' $(SCAN_DIR)/chains.txt) \
+	  > $(SCAN_DIR)/scan.log 2>&1; status=$$?; \
+	  grep -E '^(chain|SCAN|ERROR)' $(SCAN_DIR)/scan.log; \
+	  test $$status -eq 0 && grep -q '^SCAN PASS' $(SCAN_DIR)/scan.log
+
+# CI
+# The model and its tables, the functional sign-off checks, the flow
+# through global placement and chain stitching with its own check, the
+# equivalence of that netlist with the RTL, the early sign-off on its DEF,
+# and the floorplan check on the placed layout. The functional checks run
+# beside the flow.
+CI_DIR := $(CHECK_DIR)/ci
+SIGNOFF_OUT ?= build/signoff
+CI_STEPS := ci-place ci-equiv ci-early ci-floorplan
+
+.PHONY: ci ci-model ci-function $(CI_STEPS)
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	step() { \
+	  if [ "$$2" -eq 0 ]; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
+	  tail -n 30 $(CI_DIR)/$$1.log; echo "== $$1 $$result in $$3 s"; echo; \
+	}; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-model > $(CI_DIR)/ci-model.log 2>&1; \
+	step ci-model $$? $$(($$(date +%s) - start)); \
+	function_start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-function > $(CI_DIR)/ci-function.log 2>&1 & function_job=$$!; \
+	for name in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$name > $(CI_DIR)/$$name.log 2>&1; \
+	  step $$name $$? $$(($$(date +%s) - start)); \
+	done; \
+	wait $$function_job; \
+	step ci-function $$? $$(($$(date +%s) - function_start)); \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m pytest model/
+	python3 model/gen_tables.py --check
+	python3 tests/cases/gen_cases.py --check
+
+# SIGNOFF PARTIAL, with every check that ran passing
+SIGNOFF_PARTIAL = grep -q '^SIGNOFF PARTIAL' $(1) && ! grep -qE '^(FAIL|ERROR) ' $(1)
+
+ci-function:
+	signoff run signoff/pnc.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci \
+	  > $(CI_DIR)/function.out 2>&1; cat $(CI_DIR)/function.out
+	$(call SIGNOFF_PARTIAL,$(CI_DIR)/function.out)
+
+ci-place: check-placed
+
+ci-equiv:
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=$(PLACED_STAGE)
+
+ci-early: $(FLOW_DIR)/$(PLACED_STAGE).def
+	signoff run signoff/pnc.toml --early $< --out $(SIGNOFF_OUT)/early > $(CI_DIR)/early.out 2>&1; \
+	  cat $(CI_DIR)/early.out
+	$(call SIGNOFF_PARTIAL,$(CI_DIR)/early.out)
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=6_detail_place
