@@ -115,6 +115,15 @@ $(FLOW_DIR)/$(DESIGN).png: $(STAMP_DIR)/picture.sha256
 
 FORCE:
 
+# Sign-off: every result from the committed files, then the sign-off command
+# and the project's own checks; both run even if the first fails
+.PHONY: signoff
+signoff: gds
+	status=0; \
+	signoff run signoff/pnc.toml --out $(BUILD)/signoff/pnc || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
