@@ -51,3 +51,23 @@ paths, the diagnosis and the fix.
      -
      -
      - 6,777
+   * - `r04 <r04_first_layout.rst>`_
+     - 5290fd8
+     - GDS
+     - 40,891
+     - +33.7
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 7,849
+   * - `r05 <r05_first_signoff.rst>`_
+     - 5290fd8
+     - whole sign-off
+     - 40,891
+     - +33.7
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 (router)
+     - 7,849
