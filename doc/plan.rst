@@ -478,9 +478,14 @@ the middle with a branch into each band.
 
 The outline is sized at 56% starting utilization from the synthesized,
 scan-mapped cell area plus the macros, with the height about 1.4 times the
-width. The four delay macros in one column are 4 x 33.6 = 134.4 um tall, so
-the column sets the least core height; the exact outline is stated at RTL
-freeze.
+width. At RTL freeze the scan-mapped cells take 5,478.4 um2 and the five
+macros 1,825.8 um2 (4 x 280.9 + 702.2), so 56% gives a core of
+(5,478.4 + 1,825.8) / 0.56 = 13,043 um2. With the height 1.4 times the width
+that is 96.5 x 135.1 um; rounded up to whole sites (0.054 um) and rows
+(0.27 um) the core is 96.55 x 135.27 um (1,788 sites, 501 rows, 13,060.6 um2,
+aspect 1.401). A 1.08 um margin on every side makes the die 98.71 x
+137.43 um, 13,566 um2. The four delay macros abut in one column,
+4 x 33.6 = 134.4 um, which just fits that height.
 
 Signals route on M2 to M7 (M1 holds the cells' pins and rails), and M8 and
 M9 carry power only. The power grid has M1 and M2 rails, M5 and M6 straps,
