@@ -10,15 +10,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails on M1 and M2 under every row, M5 and M6 straps as in the kit's own
-# grid, then wider straps on M7 to M9. M8 and M9 stay on a 21.6 um pitch
-# with the pins on M9, so the hub's grid can continue it.
+# grid, then wider straps on M7 to M9. The pins on M9 stay on a 21.6 um
+# pitch, so the hub's grid can continue them. M8 runs at half that pitch,
+# which halves the current in each M8 strap and the length of the M7 runs
+# from M8 down to the rows.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -31,13 +33,20 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Memory grids
-# Their supply pins are M4 bars across the whole width. Dense M5 straps
-# over each memory take them up to the core's M6.
+# Their supply pins are M4 bars across the whole width, and a delay memory
+# draws about six times the current per area of the logic. M5 straps in
+# pairs every 1.08 um, one pair over the middle, take the bars up to the
+# core's M6, and M7 straps over the memory carry it on to M8 directly, so
+# the current does not run sideways on M6 to the core's M7. The halo keeps
+# the core's M7 out of the column.
 define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 2.4
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.844
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid memories -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD
