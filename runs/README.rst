@@ -71,3 +71,13 @@ paths, the diagnosis and the fix.
      - 0
      - 0 (router)
      - 7,849
+   * - `r06 <r06_signoff_pass.rst>`_
+     - 8f247e6
+     - whole sign-off, SIGNOFF PASS
+     - 40,891
+     - +33.7
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 7,849
