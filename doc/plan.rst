@@ -489,8 +489,11 @@ aspect 1.401). A 1.08 um margin on every side makes the die 98.71 x
 
 Signals route on M2 to M7 (M1 holds the cells' pins and rails), and M8 and
 M9 carry power only. The power grid has M1 and M2 rails, M5 and M6 straps,
-and M7, M8 and M9 straps up to the block's power pins on M9, with M5 straps
-over each macro.
+and M7, M8 and M9 straps up to the block's power pins on M9. The M9 pins
+keep a 21.6 um pitch for the hub's grid to continue, and M8 runs at half
+that pitch. Over each macro, paired M5 straps every 1.08 um and M7 straps
+take the macro's current straight up to M8, since the four delay macros
+draw over half of the block's current.
 
 Budgets
 =======

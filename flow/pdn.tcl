@@ -33,8 +33,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Memory grids
-# Their supply pins are M4 bars across the whole width, and a delay memory
-# draws about six times the current per area of the logic. M5 straps in
+# Their supply pins are M4 bars across the whole width, and the four delay
+# memories draw over half of the block's current. M5 straps in
 # pairs every 1.08 um, one pair over the middle, take the bars up to the
 # core's M6, and M7 straps over the memory carry it on to M8 directly, so
 # the current does not run sideways on M6 to the core's M7. The halo keeps
