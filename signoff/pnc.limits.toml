@@ -87,3 +87,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 16.0
+
+# outline fixed at RTL freeze from the 56% starting utilization:
+# die 98.71 x 137.43 um
+[[goal]]
+figure = "die_area_um2"
+max = 13570.0
