@@ -55,9 +55,9 @@ set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 # path is bounded by one period of the domain, and removal is left to the
 # synchronizer, so it gets no hold check.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_cells u_ctrl.u_sync_reset.stage*]
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n] -to [get_cells u_ctrl.u_sync_reset.stage*]
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n] -to [get_cells u_ring.u_sync_reset.stage*]
-set_false_path -hold -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells u_ring.u_sync_reset.stage*]
 
 # Test ports; chain 7 runs on the ring clock
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
