@@ -102,16 +102,27 @@ $(GDS): $(STAMP_DIR)/gds.sha256
 	$(TIMED) $(FLOW_DIR)/logs/gds.log klayout -zz -r flow/merge_gds.py -rd platform=$(PLATFORM_DIR) \
 	  -rd def_file=$(FLOW_DIR)/final.def -rd gds=$@ >> $(FLOW_DIR)/logs/gds.log 2>&1
 
-# Picture of the final layout
+# Pictures of the final layout: the cells and memories, the cells coloured
+# by unit, and the power grid
 PICTURE_TOOL ?= openroad
-picture: $(FLOW_DIR)/$(DESIGN).png
+PICTURES := $(addprefix $(FLOW_DIR)/$(DESIGN),.png _units.png _grid.png)
+picture: $(PICTURES)
 
-$(STAMP_DIR)/picture.sha256: $(FLOW_DIR)/13_final.odb flow/picture.tcl FORCE
-	$(call write_stamp,$(PICTURE_TOOL) flow/picture.tcl)
+$(STAMP_DIR)/picture.sha256: $(FLOW_DIR)/13_final.odb flow/picture.tcl flow/unit_map.tcl flow/picture_units.py \
+  flow/picture_grid.tcl flow/picture_power.py FORCE
+	$(call write_stamp,$(PICTURE_TOOL) flow/picture.tcl flow/unit_map.tcl flow/picture_grid.tcl)
 
-$(FLOW_DIR)/$(DESIGN).png: $(STAMP_DIR)/picture.sha256
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
+$(PICTURES) &: $(STAMP_DIR)/picture.sha256
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/$(DESIGN).png PICTURE_RESOLUTION=0.2 \
 	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+	PICTURE_DEF=$(FLOW_DIR)/final.def UNIT_MAP=$(FLOW_DIR)/reports/unit_map.txt \
+	  $(PICTURE_TOOL) -no_splash -exit flow/unit_map.tcl > $(FLOW_DIR)/logs/unit_map.log 2>&1
+	klayout -zz -r flow/picture_units.py -rd unit_map=$(FLOW_DIR)/reports/unit_map.txt \
+	  -rd png=$(FLOW_DIR)/$(DESIGN)_units.png >> $(FLOW_DIR)/logs/unit_map.log 2>&1
+	PICTURE_DEF=$(FLOW_DIR)/final.def GRID_MAP=$(FLOW_DIR)/reports/grid_map.txt \
+	  $(PICTURE_TOOL) -no_splash -exit flow/picture_grid.tcl > $(FLOW_DIR)/logs/grid_map.log 2>&1
+	klayout -zz -r flow/picture_power.py -rd grid_map=$(FLOW_DIR)/reports/grid_map.txt \
+	  -rd png=$(FLOW_DIR)/$(DESIGN)_grid.png >> $(FLOW_DIR)/logs/grid_map.log 2>&1
 
 FORCE:
 
