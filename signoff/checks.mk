@@ -33,7 +33,7 @@ endef
   check-clock-tree check-aspect check-four-state check-scan-shift check-placed
 
 OWN_CHECKS := check-floorplan check-utilization check-slvt check-loop-delay check-clock-tree \
-  check-aspect check-four-state check-scan-shift
+  check-aspect check-four-state check-ring8 check-scan-shift
 
 # Each check runs, whatever the others give
 checks:
@@ -84,6 +84,18 @@ check-four-state: $(RTL_FILES) $(KIT_CELL_MODELS) tb/pnc_xcheck_tb.sv
 	  grep -vE 'warning' $(CHECK_DIR)/four_state.log | tail -n 12; \
 	  test $$status -eq 0 && grep -q '^XCHECK PASS' $(CHECK_DIR)/four_state.log
 
+# Ring of eight nodes: addressing, pass-through in order, isolation of each
+# node's configuration and resets of the whole chain
+.PHONY: check-ring8
+
+check-ring8: $(RTL_FILES) $(KIT_CELL_MODELS) tb/pnc_ring8_tb.sv
+	@mkdir -p $(CHECK_DIR)
+	@echo "== ring8"
+	@printf '%s\n' $(RTL_FILES) $(KIT_CELL_MODELS) tb/models/*.sv tb/pnc_ring8_tb.sv > $(CHECK_DIR)/ring8.f
+	@$(call simulate,$(CHECK_DIR)/ring8.f,pnc_ring8_tb) > $(CHECK_DIR)/ring8.log 2>&1; status=$$?; \
+	  grep -vE 'warning' $(CHECK_DIR)/ring8.log | tail -n 20; \
+	  test $$status -eq 0 && grep -q '^RING8 PASS' $(CHECK_DIR)/ring8.log
+
 # Scan shift through every chain of the netlist. Cells are modelled from
 # their Liberty functions, which leave out the clock gates: every size of
 # gate takes the model in tb/cells. Cells without pins (taps) hold no logic
@@ -122,14 +134,14 @@ check-scan-shift: $(SCAN_DIR)/cells.v $(SCAN_DIR)/gates.v $(SCAN_DIR)/netlist.v 
 	  test $$status -eq 0 && grep -q '^SCAN PASS' $(SCAN_DIR)/scan.log
 
 # CI
-# The model and its tables, the functional sign-off checks, the flow
-# through global placement and chain stitching with its own check, the
-# equivalence of that netlist with the RTL, the early sign-off on its DEF,
-# and the floorplan check on the placed layout. The functional checks run
-# beside the flow.
+# The model and its tables, the functional sign-off checks, the ring of
+# eight blocks, the flow through global placement and chain stitching with
+# its own check, the equivalence of that netlist with the RTL, the early
+# sign-off on its DEF, and the floorplan check on the placed layout. The
+# functional checks run beside the rest.
 CI_DIR := $(CHECK_DIR)/ci
 SIGNOFF_OUT ?= build/signoff
-CI_STEPS := ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-ring8 ci-place ci-equiv ci-early ci-floorplan
 
 .PHONY: ci ci-model ci-function $(CI_STEPS)
 
@@ -168,6 +180,8 @@ ci-function:
 	signoff run signoff/pnc.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci \
 	  > $(CI_DIR)/function.out 2>&1; cat $(CI_DIR)/function.out
 	$(call SIGNOFF_PARTIAL,$(CI_DIR)/function.out)
+
+ci-ring8: check-ring8
 
 ci-place: check-placed
 
