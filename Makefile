@@ -26,6 +26,7 @@ TIMED = /usr/bin/time -f "%e s wall, %M kB" -a -o
 all: gds
 
 include tools/tools.mk
+include tools/units.mk
 
 # Rebuilding by content
 # A stage depends on a stamp that lists the hashes of its inputs and the

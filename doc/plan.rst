@@ -495,6 +495,252 @@ that pitch. Over each macro, paired M5 straps every 1.08 um and M7 straps
 take the macro's current straight up to M8, since the four delay macros
 draw over half of the block's current.
 
+Cells by unit
+=============
+
+The synthesized netlist is flat, and only its registers keep the name of
+their unit. To count cells by unit, ``make unit-report`` runs the synthesis
+twice more outside ``build/synth``, with the same RTL, libraries, excluded
+cells, constraints and settings. The first run is flat and gives
+``build/synth/pnc.v`` again, byte for byte. The second keeps every module,
+still optimises logic across the module borders, and then gives each cell
+back to the module that it came from. Kept modules change the names, so
+this run reads the constraints with the unit paths renamed, and it stops if
+any constraint matches nothing. The figures below come from that
+second run (``make unit-report THREADS=4`` at commit 2276f1d, with
+``TONE_TAPS`` = 16), and ``build/units/units.csv`` holds them. The tables'
+figures are written by ``doc/unit_table.py`` from that run.
+
+The planned cells are the plan's budget by unit, made before the first
+synthesis. The tone filter was planned at 8 taps with about 1,800 cells for
+each further pair, which gives 14,200 at 16 taps, and each slice takes a
+quarter of the rows for the delay-line control, the eight tables and the
+sixteen derotators. The ring node's figure includes the core end of the
+crossings, so it covers ``u_ctrl`` as well. Area is the cell area before the
+scan swap, without the memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Planned cells
+     - Synthesized cells
+     - Area (um2)
+     - Ratio
+   * - Input stage
+     - ``u_input``
+     - 2,500
+     - 783
+     - 164.8
+     - 0.31
+   * - Tone filter
+     - ``u_tone_filter``
+     - 14,200
+     - 8,124
+     - 1,183.8
+     - 0.57
+   * - PLL
+     - ``u_pll``
+     - 6,000
+     - 3,230
+     - 444.7
+     - 0.54
+   * - Phase interpolator
+     - ``u_interp``
+     - 2,500
+     - 2,125
+     - 303.2
+     - 0.85
+   * - Slice 0
+     - ``u_slice[0]``
+     - 7,000
+     - 4,449
+     - 606.4
+     - 0.64
+   * - Slice 1
+     - ``u_slice[1]``
+     - 7,000
+     - 4,449
+     - 606.4
+     - 0.64
+   * - Slice 2
+     - ``u_slice[2]``
+     - 7,000
+     - 4,449
+     - 606.4
+     - 0.64
+   * - Slice 3
+     - ``u_slice[3]``
+     - 7,000
+     - 4,449
+     - 606.4
+     - 0.64
+   * - History
+     - ``u_history``
+     - 800
+     - 423
+     - 65.4
+     - 0.53
+   * - Ring node
+     - ``u_ring``
+     - 3,200 with ``u_ctrl``
+     - 1,693
+     - 266.7
+     - 0.81 with ``u_ctrl``
+   * - Core control
+     - ``u_ctrl``
+     -
+     - 887
+     - 159.4
+     -
+   * - Top-level glue
+     -
+     -
+     - 1,151
+     - 61.4
+     -
+   * - Total
+     -
+     - 57,200
+     - 36,212
+     - 5,074.9
+     - 0.63
+   * - Flat netlist of the same synthesis
+     -
+     -
+     - 35,739
+     - 5,045.1
+     - 0.62
+
+The two runs agree on the registers of every unit, and the report fails if
+they don't, or if their totals differ by more than 3%. Here the kept run has
+473 cells (1.3%) more than the flat netlist, and nearly all of them are in
+the slices. The synthesis builds the four identical slices once, with the
+ports of the RTL and for the worst timing of any of their places, so no logic
+crosses a slice border. The borders cost timing as well: the kept run misses
+the clock by 38 ps in its own estimate, where the flat run meets it.
+
+As a check on the flat netlist itself, the report also gives each of its
+gates to the units whose registers the gate feeds, in equal shares where it
+feeds several. That puts 4,259 to 4,375 cells in each slice, about 150 fewer
+than the kept run, and agrees with the kept run within 2% for the tone filter
+(8,120) and the PLL (3,293). It gives the smaller units more, because it
+hands the inverters and shared gates at their borders to the units that read
+them.
+
+The top-level glue is mostly inverters (992 of its 1,151 cells). The
+flip-flops have an inverted output only, and the inverters that restore
+register values at the module borders are left at the top: 256 at the
+outputs of the input stage, 228 at those of the core control, 216 at the
+ring node's and most of the rest at the history, the PLL and the
+interpolator. The other cells are the tie cells of the scan outputs and
+about 150 gates that were merged across the borders of the core control, the
+PLL and the tone filter.
+
+Inside the slices, the trace of the flat netlist splits the cells by the
+plan's rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the four slices
+     - Planned cells
+     - Cells in the flat netlist
+     - Ratio
+   * - Delay-line control and read registers
+     - 1,000
+     - 877
+     - 0.88
+   * - Sine/cosine tables with their index and output registers
+     - 5,000
+     - 2,873
+     - 0.57
+   * - Derotators and output registers
+     - 22,000
+     - 13,434
+     - 0.61
+
+Why every unit came in under its estimate
+-----------------------------------------
+
+Most of the difference is in the arithmetic, which the synthesis builds from
+full-adder cells. One such cell adds three bits and counts once.
+
+- The derotators multiply 8-bit symbols by 8-bit sines and cosines. A
+  derotator comes to about 780 cells with its 114 flops, against about 1,375
+  planned for one derotator with its share of the output register.
+- Each sine/cosine table is a quarter wave of 257 seven-bit values, folded
+  by the quadrant. The smooth function reduces to about 330 gates, so a table
+  with its 26 index and output flops takes about 360 cells, against 625
+  planned.
+- The tone filter's pre-adders fold the sixteen taps onto eight
+  coefficients, so it has sixteen 13 x 12 multipliers (1,459 of its cells are
+  full adders). A further pair of taps costs about 940 cells, half the plan's
+  1,800. The filter has more flops than planned (1,276 against 400 at
+  8 taps), because the pad and the tap line hold 22 samples of 24 bits and
+  every product is registered.
+- The PLL's phase detector multiplies 16-bit samples by 8-bit phasors, and
+  its loop gains are shifts, which keeps it near half its estimate. The phase
+  interpolator, with eight 16 x 9 products, comes nearest to the plan (0.85).
+- The input stage is mostly its 360 flops, and its sums of four 8-bit lanes
+  need only 232 full adders.
+- The history, the ring node and the core control are registers and
+  multiplexers. The kit's AND-OR cells (AO32, AO332 and the like) take a
+  multiplexer bit together with its enable in one cell.
+
+The design has 5,971 flops against 6,500 planned. Its gates are larger on
+average than the plan assumed (0.111 um2 against 0.09), and its flops
+smaller before the scan swap (0.29 um2 against 0.36), so the cell area comes
+nearer the plan than the count does: 5,045 um2 against 6,300 um2 (0.80).
+
+From the estimate to the placed cells
+-------------------------------------
+
+The requirements give about 50,000 placed cells as an estimate. The plan
+broke that figure down by unit before any RTL was written. Its budget adds up
+to exactly 50,000 cells with 6,500 flops, with the tone filter at 8 taps, and
+its area model (0.36 um2 for a flop, 0.09 um2 for a gate) sized the first
+floorplan. The plan left ``TONE_TAPS`` to be set within 4 to 16 after the
+first synthesis, to come nearest that count.
+
+The first synthesis (r01) gave 30,094 cells at 8 taps, 40% under. Since each
+further pair of taps adds only about 940 cells, even 16 taps, the most that
+the architects accept, stays short. The synthesis now gives 35,739 cells,
+where the plan's own figures would give 57,200 at 16 taps. The shortfall is
+spread over every unit, as the tables above show, so no single estimate
+explains it.
+
+Layout then adds buffers and tie cells. The layout in ``build/flow``, built
+from the same synthesized netlist, has 40,904 placed cells as the flow's
+report counts them, without taps, fill and the memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - Synthesized (flat netlist)
+     - 35,739
+   * - Hold buffers
+     - 2,653
+   * - Buffers and inverters from timing repair
+     - 1,066
+   * - Clock-tree buffers
+     - 675
+   * - Port buffers
+     - 636
+   * - Tie cells, most of them at constant pins of the delay memories
+     - 266
+   * - Scan-output gates
+     - 8
+   * - Synthesized cells removed by repair and scan stitching
+     - -139
+   * - Placed
+     - 40,904
+
+That is 0.82 of the 50,000 in the requirements.
+
 Budgets
 =======
 
