@@ -130,7 +130,7 @@ FORCE:
 # Sign-off: every result from the committed files, then the sign-off command
 # and the project's own checks; both run even if the first fails
 .PHONY: signoff
-signoff: gds
+signoff: gds views
 	status=0; \
 	signoff run signoff/pnc.toml --out $(BUILD)/signoff/pnc || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -140,3 +140,4 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 include signoff/checks.mk
+include flow/views.mk

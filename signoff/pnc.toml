@@ -74,3 +74,15 @@ scheme = "reset"
 from = ["u_ctrl.u_sync_reset.stage[2]", "u_ring.link_hold", "u_ring.u_sync_core_reset.stage[1]", "u_ring.u_sync_reset.stage[1]"]
 modes = ["func"]
 reason = "each domain's reset sent to the other side, where it clears a local reset synchronizer that closes that side's channel ends"
+# Hand-off views: the committed copies equal the ones that make views builds
+[[rebuilt]]
+committed = "handoff/pnc.lef"
+built = "build/views/pnc.lef"
+
+[[rebuilt]]
+committed = "handoff/pnc_*.lib"
+built = "build/views/pnc_*.lib"
+
+[[rebuilt]]
+committed = "handoff/pnc_*.sdc"
+built = "build/views/pnc_*.sdc"
