@@ -125,6 +125,20 @@ $(PICTURES) &: $(STAMP_DIR)/picture.sha256
 	klayout -zz -r flow/picture_power.py -rd grid_map=$(FLOW_DIR)/reports/grid_map.txt \
 	  -rd png=$(FLOW_DIR)/$(DESIGN)_grid.png >> $(FLOW_DIR)/logs/grid_map.log 2>&1
 
+# Hold cells by class, and the clock trees' structure and insertion, on the
+# final layout with its extracted parasitics
+.PHONY: reports
+REPORTS := $(FLOW_DIR)/reports/hold_cells.txt $(FLOW_DIR)/reports/clock_trees.txt
+reports: $(REPORTS)
+
+$(FLOW_DIR)/reports/hold_cells.txt: $(FLOW_DIR)/13_final.odb flow/hold_report.tcl
+	REPORT_DB=$(FLOW_DIR)/13_final.odb REPORT_SPEF=$(FLOW_DIR)/12_eco.spef REPORT_OUT=$@ REPORT_LOGS=$(FLOW_DIR)/logs \
+	  $(LAYOUT_RUN) flow/hold_report.tcl > $(FLOW_DIR)/logs/hold_report.log 2>&1
+
+$(FLOW_DIR)/reports/clock_trees.txt: $(FLOW_DIR)/13_final.odb flow/clock_report.tcl
+	REPORT_DB=$(FLOW_DIR)/13_final.odb REPORT_SPEF=$(FLOW_DIR)/12_eco.spef REPORT_OUT=$@ \
+	  $(LAYOUT_RUN) flow/clock_report.tcl > $(FLOW_DIR)/logs/clock_report.log 2>&1
+
 FORCE:
 
 # Sign-off: every result from the committed files, then the sign-off command
