@@ -29,7 +29,17 @@ proc clock_source {net} {
   return ""
 }
 
-# Scan flops of each clock, with their centres
+# The clock gate that drives a flop, or nothing for an ungated one
+proc clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Scan flops of each clock, with their centres and clock gates
 set flops [dict create clk {} ring_clk {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -40,18 +50,40 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  dict lappend flops $clock [list $inst $x $y]
+  dict lappend flops $clock [list $inst $x $y [clock_gate [[$inst findITerm CLK] getNet]]]
 }
 
 # Order within one stripe of the core: up its west half and down its east
 # half, so that the chain starts and ends near the scan ports on the south
-# edge
+# edge. The flops behind one clock gate stay together, on the half that
+# holds most of them, because neighbours on different gates see the skew
+# between two branches of the tree and need hold cells on the scan input.
 proc stripe_order {members} {
   set members [lsort -integer -index 1 $members]
-  set half [expr {[llength $members] / 2}]
-  set up [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $members $half end]]
-  return [lmap member [concat $up $down] { lindex $member 0 }]
+  set middle [lindex $members [expr {[llength $members] / 2}] 1]
+  set top [tcl::mathfunc::max {*}[lmap member $members { lindex $member 2 }]]
+  set groups [dict create]
+  foreach member $members {
+    dict lappend groups [lindex $member 3] $member
+  }
+  set order {}
+  dict for {gate group} $groups {
+    set west [llength [lmap member $group { if {[lindex $member 1] >= $middle} continue; set member }]]
+    set placed {}
+    foreach member $group {
+      set y [lindex $member 2]
+      lappend placed [list [lindex $member 0] [expr {2 * $west >= [llength $group] ? $y : 2 * $top - $y}]]
+    }
+    set along [lmap member $placed { lindex $member 1 }]
+    lappend order [list [expr {[tcl::mathop::+ {*}$along] / double([llength $along])}] [lsort -integer -index 1 $placed]]
+  }
+  set chain {}
+  foreach entry [lsort -real -index 0 $order] {
+    foreach member [lindex $entry 1] {
+      lappend chain [lindex $member 0]
+    }
+  }
+  return $chain
 }
 
 # Chains 0 to 6 share the core clock's flops in stripes of equal count from
