@@ -89,3 +89,21 @@ check-liberty:
 	test $$failed -eq 0
 
 OWN_CHECKS += check-lef check-liberty
+
+# Eight copies of the abstract placed as the hub places them, with a few
+# hub nets routed to their pins. A placement file given in
+# EIGHT_COPIES_PLACEMENT moves single copies, for the negative cases.
+EIGHT_COPIES_DIR := $(CHECK_DIR)/eight_copies
+EIGHT_COPIES_PLACEMENT ?=
+
+.PHONY: check-eight-copies
+
+check-eight-copies: $(HANDOFF_DIR)/$(DESIGN).lef tests/eight_copies/eight_copies.tcl signoff/checks/common.tcl
+	@mkdir -p $(EIGHT_COPIES_DIR)
+	@echo "== eight_copies"
+	@EIGHT_COPIES_LEF=$< EIGHT_COPIES_DIR=$(EIGHT_COPIES_DIR) EIGHT_COPIES_PLACEMENT=$(EIGHT_COPIES_PLACEMENT) \
+	  timeout 300 $(LAYOUT_RUN) tests/eight_copies/eight_copies.tcl > $(EIGHT_COPIES_DIR)/run.log 2>&1; status=$$?; \
+	  grep -E '^([A-Z][a-z]+$$|  fault: |  [a-z].{33} |CHECK |Placement file|Error|\[ERROR)' $(EIGHT_COPIES_DIR)/run.log; \
+	  test $$status -eq 0 && grep -q '^CHECK eight_copies: PASS' $(EIGHT_COPIES_DIR)/run.log
+
+OWN_CHECKS += check-eight-copies

@@ -147,7 +147,16 @@ foreach layer [$tech getLayers] {
   set across_x [free_rects $outline $holes x]
   set across_y [free_rects $outline $holes y]
   set rects [expr {[llength $across_y] < [llength $across_x] ? $across_y : $across_x}]
-  lappend obs_text "    LAYER $name ;"
+  # Near the pins the block has only minimum-width wires, and the wide
+  # straps stand about 1 um inside the edge. The router takes a wide
+  # obstruction as wide metal, whose spacing (0.072 um on M4 and M5) no
+  # wire into a pin hole can keep, so these layers are given at the
+  # minimum width.
+  if {[llength $holes]} {
+    lappend obs_text "    LAYER $name DESIGNRULEWIDTH [microns [$layer getWidth]] ;"
+  } else {
+    lappend obs_text "    LAYER $name ;"
+  }
   foreach rect $rects {
     lappend obs_text "      [rect_line $rect]"
   }
