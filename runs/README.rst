@@ -81,3 +81,13 @@ paths, the diagnosis and the fix.
      - 0
      - 0
      - 7,849
+   * - `r07 <r07_closure.rst>`_
+     - 763241f
+     - whole sign-off, SIGNOFF PASS
+     - 39,620
+     - +36.0
+     - 0
+     - +7.5 (FF)
+     - 1 edge (global route)
+     - 0
+     - 7,688

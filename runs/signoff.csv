@@ -5,16 +5,16 @@ pnc,bench_steady_end_ns,3117.2
 pnc,bench_steady_start_ns,479
 pnc,bench_symbols_per_cycle,16
 pnc,bench_workload_steps,2969
-pnc,cell_area_um2,5938.42
+pnc,cell_area_um2,5861.9
 pnc,core_area_um2,13060.6
 pnc,die_area_um2,13566
 pnc,excepted_endpoints,1477
 pnc,exceptions,14
-pnc,hold_slack_ns,0.0062
+pnc,hold_slack_ns,0.007501
 pnc,max_delays_ns,15.8889
 pnc,period_ns,0.888889
-pnc,power_mw,71.7072
-pnc,setup_slack_ns,0.033717
+pnc,power_mw,71.8644
+pnc,setup_slack_ns,0.035988
 pnc,synth_cells,35739
 pnc,timed_endpoints,25442
-pnc,wire_length_um,203014
+pnc,wire_length_um,205007

@@ -36,7 +36,7 @@ def paths(report):
             instance = pin.rsplit("/", 1)[0]
             if not in_data and instance == start and not pin.endswith("/CLK"):
                 in_data = True
-            if in_data and instance != end:
+            if in_data and instance != end and cell != "in":
                 stages.append((float(match.group(2)), pin, cell))
         found.append({"start": start, "end": end, "group": group, "slack": float(slack.group(1)), "stages": stages})
     if not found:
