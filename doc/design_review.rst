@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 got only the requirements and the plan. They worked cases through it by hand
 and ran nothing. A second reading of the plan and the requirements added the
-cases S1 to S5. The table keeps each failing case, its severity, the fix or
+cases S1 to S5, and a reading of the signed-off layout of run r06 added C1
+to C7. The table keeps each failing case, its severity, the fix or
 the reason for none, and the run or check that covers it. Bench runs are named
 by their ``+test=`` argument.
 
@@ -152,6 +153,68 @@ by their ``+test=`` argument.
      - A written-word count marks reads with D above it invalid, and invalid
        words leave as zero; the model does the same.
      - bench ``delay``: D raised soon after reset
+   * - C1
+     - The block has 35,739 synthesized and 40,891 placed cells at the
+       largest tone filter (16 taps), against about 50,000 planned, and the
+       specification gave no account of the difference.
+     - minor
+     - Cells and area by unit against the plan's estimate, from a synthesis
+       with the modules kept; every unit is under its estimate, most of it
+       in the arithmetic. Neither padding nor a cut in function.
+     - ``make unit-report``; the specification's section on cells by unit
+   * - C2
+     - Hold cells were 2,882 of 40,909 placed cells (7%), 1,808 of them on
+       scan inputs, where chains ordered by location alone joined flops on
+       different clock gates (2,383 of 5,936 links, up to 22.6 ps of skew
+       at FF).
+     - minor
+     - Chains keep each clock gate's flops together; 1,634 hold cells, 209
+       on scan inputs. The 991 on port inputs are set by the input budgets,
+       which count a minimum delay of 0 from the registers' early mean
+       arrival to a late port register.
+     - ``make reports`` (hold cells by class); run r07
+   * - C3
+     - No excerpt of the worst paths stood beside the run records, so the
+       limiting stages and the next step for a faster clock could not be
+       read from the repository.
+     - minor
+     - Five worst setup paths at SS and hold paths at FF in each mode, with
+       their largest stages, beside the run's record.
+     - ``runs/timing_excerpt.py`` on run r07
+   * - C4
+     - The layout picture showed the macro outlines on a grey field, and the
+       data flow could not be read from it.
+     - minor
+     - Pictures of the cells coloured by unit and of the power grid, made by
+       ``make picture`` from the final layout.
+     - ``doc/layout_units.png``, ``doc/layout_grid.png``
+   * - C5
+     - ``clk`` reaches its registers at 221 ps mean, a quarter of the
+       period, and the hub must balance eight copies against it; the
+       tree's structure was not written down.
+     - minor
+     - The tree's structure and insertion are reported; six stages where
+       the distances need five, and sixteen builder settings gained at most
+       6 ps without more skew. The insertion at SS and FF is in the
+       integration notes.
+     - ``make reports`` (clock trees); the specification's section on
+       clock trees
+   * - C6
+     - The functional mode's hold exceptions from ``rst_n`` and
+       ``ring_rst_n`` named no endpoints.
+     - minor
+     - Each ends at its own synchronizer's stages. On the r06 layout no
+       hold check is lost or added; without the exception the pins have
+       three and two removal checks, all at those stages.
+     - run r07 (``exceptions``, ``slack``)
+   * - C7
+     - The hold margin that the block keeps for the hub's flat timing was
+       not stated (+6.2 ps at FF in r06).
+     - minor
+     - The specification's budgets keep at least 6 ps at FF for the hub,
+       against 4 to 6 ps that flat timing has been seen to lose inside an
+       ASAP7 block; r07 leaves 7.5 ps.
+     - run r07 (``slack``)
 
 Not examined, and left to the specification: the extremes of the fractional
 delay, the decimation limits, TONE_TAPS at 4 and 16 in detail, the

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Pilot-tone phase-noise canceller: design specification
-=====================================================
+======================================================
 
 The block ``pnc`` removes laser phase noise from one leaf channel of the hub
 receiver. Each leaf transmitter leaves a spectral gap at the carrier and puts a
@@ -495,6 +495,55 @@ that pitch. Over each macro, paired M5 straps every 1.08 um and M7 straps
 take the macro's current straight up to M8, since the four delay macros
 draw over half of the block's current.
 
+Clock trees
+-----------
+
+The tree builder makes both trees, with LVT buffers, a BUFx16f root and
+wires estimated as M5. ``make reports`` gives their structure and
+insertion on the final layout (``build/flow/reports/clock_trees.txt``). On
+the layout of commit 763241f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Stages
+     - Cells
+     - Insertion at SS, min / mean / max (ps)
+     - At FF (ps)
+   * - ``clk``
+     - 6
+     - root BUFx16f at the core centre, 6 and then 65 trunk buffers,
+       101 ICGx1 gates at stage 4 or 5 with a BUFx16f behind most of them,
+       537 leaf buffers (mostly BUFx6f, about 10 registers each)
+     - 215.0 / 221.1 / 228.5
+     - 123.1 / 127.5 / 136.0
+   * - ``ring_clk``
+     - 3
+     - root BUFx16f, 6 buffers, 38 leaf buffers
+     - 111.3 / 114.8 / 116.2
+     - 65.4 / 67.1 / 68.6
+
+The memories' clock pins are hung on the ``clk`` tree after it is built,
+each behind its own BUFx12f on the tree net that clocks it nearest 50 ps
+ahead of the registers. They reach 166.5 ps at SS and 98.1 ps at FF, so
+their lead is 55 ps and 29 ps.
+
+The farthest ``clk`` register lies 176 um from the pin, along the tree
+205 um. With M5 wire and about 30 ps a stage, five stages and 20 ps of
+wire would reach it, which is 170 to 180 ps at SS. The tree has six,
+because the root stands at the core's centre, 60 um from the pin, and
+every register is one stage deeper behind its clock gate. Sixteen settings
+of the builder were tried on the layout of r06 (cluster size and diameter,
+buffer distance, root and buffer sizes, stronger gates, clock layers M6 and
+M7, a buffer at the pin, and removing the buffers behind the gates). None
+lowered the mean by more than 6 ps without raising the skew, and the best
+one (clusters of 32 within 40 um) gained 2.9 ps for 4.8 ps more spread, so
+the stock tree stands. The 40 to 50 ps that five stages would save needs a
+trunk of the flow's own, from the pin down the middle of the core, which
+has not been tried. The hub balances eight copies against the insertion
+that the Liberty models give.
+
 Cells by unit
 =============
 
@@ -775,6 +824,12 @@ Budgets
      - 6 cycles
      - one stage each for the table, two for the multiply, one for
        normalisation, the loop filter and the accumulators; the limit is 7
+   * - hold margin kept for the hub
+     - at least 6 ps at FF
+     - the repair keeps 5 ps over the 8 ps uncertainty; flat timing of a
+       hub has read hold inside an ASAP7 block 4 to 6 ps worse than the
+       block alone. Run r07 leaves 7.5 ps (the ring inputs), which
+       suffices, and the hub's own wire into those inputs adds to it
    * - static IR drop
      - 3% per rail
      - at the block's M9 pins, with 4 mW for each 1R1W macro and 3 mW for

@@ -1,0 +1,251 @@
+=================
+Integration notes
+=================
+
+The hub carries eight copies of ``pnc``, one per leaf channel, each placed
+from the same hand-off views and left unchanged. This note is for the hub's
+top-level owner. It gives what the views contain, how a copy is placed,
+powered, clocked, reset and scanned, and which figures rest on estimates.
+Ports and registers are specified in the interface description, and the
+block itself in the design specification. Figures name the run that gave
+them (``runs/``).
+
+Views
+=====
+
+``make views`` builds every view from the final database into
+``build/views/``, each in a layout session of its own. The text views are
+also kept in ``handoff/``, and sign-off checks that they equal the ones just
+built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - For
+   * - GDS
+     - ``build/flow/final.gds`` (``make gds``)
+     - the hub's GDS merge; it holds the block's cells and wires, and the
+       memories' layouts as the kit provides them
+   * - LEF abstract
+     - ``handoff/pnc.lef``
+     - placement and routing of the hub
+   * - Liberty, SS and FF
+     - ``handoff/pnc_func_ss.lib``, ``pnc_func_ff.lib``,
+       ``pnc_shift_ss.lib``, ``pnc_shift_ff.lib``
+     - the hub's timing with the block as one cell, in functional and in
+       scan shift mode
+   * - Netlist
+     - ``build/views/pnc.v``
+     - flat timing, simulation and equivalence at the hub
+   * - SPEF
+     - ``build/views/pnc_ss.spef``, ``pnc_ff.spef``
+     - flat timing with ``read_spef -path`` for each copy
+   * - Constraints
+     - ``handoff/pnc_func.sdc``, ``handoff/pnc_shift.sdc``
+     - the block's own constraints, self-contained, for flat timing of a
+       copy
+   * - Reference model
+     - ``model/pnc_model.py``
+     - bit-exact outputs and history words for the hub's own tests
+
+The kit's memories are abstract: ``fakeregfile_128x64`` and
+``fakeram_256x64`` have a LEF, a typical Liberty view and a GDS that holds
+their outline and pins only, with no bit cells. The memory models used in
+simulation are in ``tb/models``. ASAP7 has one set of extraction rules, so
+the SS and FF SPEF files are the same extraction, as at sign-off.
+
+Placement
+=========
+
+The block is 98.712 x 137.430 um (509 rows of 0.27 um). Symbols enter on the
+west edge and leave on the east edge, lane 0 at the south. The clock, the
+advance enable and the ring pins are on the north edge, the scan and test
+pins on the south edge. Side pins are on M4, north and south pins on M5.
+
+The LEF allows two orientations, R0 and MX (mirrored about the x axis).
+A mirror about the y axis would swap the symbol edges and move the M9
+supply pins off the hub's pitch, so MY and R180 must not be used. MX
+reverses the lane order along the side edges, which the hub's wiring to the
+equalizer and the demapper must follow.
+
+The copies are meant to stand in one column, with each channel's equalizer
+west of its copy and its demapper east of it. From the south they alternate
+R0, MX, R0, MX, so that two copies face each other across one channel with
+their north edges (clock, advance enable, ring) and across the next with
+their south edges (scan). Every copy has the same x origin, on the hub's
+21.6 um M9 grid, and the hub places no cells within 2.16 um of a copy's
+outline.
+
+The y origins must keep the side pins on the hub's M4 tracks, since the
+router cannot reach a pin between tracks. The block is not a whole number
+of M4 pitches (0.048 um) tall, so a row alone is not enough. With the hub's
+M4 tracks at 0.012 + 0.048 k um from its row origin, an R0 copy stands on a
+multiple of 2.16 um (8 rows) and an MX copy 1.89 um past one. The channels
+then come out as 11.34 um (42 rows) between facing north edges and 11.88 um
+(44 rows) between facing south edges, and the column of eight is
+1,180.44 um tall.
+
+The block's LEF obstructs M1 to M8 over the whole outline except the pin
+holes, so no hub wire crosses a copy below M9. Near its edge the block has
+only minimum-width wires, so the M4 and M5 obstructions carry
+``DESIGNRULEWIDTH`` at the minimum width; without it the router treats them
+as wide metal and cannot keep their spacing to a wire into a pin.
+
+``tests/eight_copies`` places eight copies this way from the LEF, checks the
+placement, the halos, the pins' tracks and the power pins' alignment, and
+routes 476 hub nets to the pins (the ring chain, ``clk``, ``adv_en``,
+``scan_en`` and the end bits of each symbol bus) with no violation
+(``make check-eight-copies``). In that arrangement a ring link between two
+facing copies is about 31 um long, and one from a facing pair to the next
+runs past two copies, about 354 um.
+
+Power
+=====
+
+The block has one supply, VDD at 0.7 V nominal (0.63 V at SS) and VSS. Its
+power pins are the M9 straps, 1.6 um wide, running the full height: VSS at
+x = 5.08 + 21.6 k um and VDD at x = 15.88 + 21.6 k um (centres), four VDD and
+five VSS straps. The hub's M9 straps continue over each copy at the same x,
+and the hub's bumps feed those straps. M8 inside the block carries the
+block's own straps, so the hub keeps its M8 outside the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Static IR drop inside the block, sources at its M9 pins
+     - 1.05% of VDD (7.4 mV)
+     - r07
+   * - Power at TT on the sustained workload (estimate)
+     - 71.9 mW, of which the memories 47.2 mW
+     - r07
+
+The requirement's limit of 3% per rail covers the block and the hub
+together, since their drops add. The block uses 1.05%, so the hub's grid
+must keep its own drop from the bumps to the block's M9 pins within about
+1.9%. The power figure is an estimate because the memories have a typical
+view only and their currents are the specification's figures (4 mW for each
+delay memory, 3 mW for the history memory).
+
+Clocks
+======
+
+``clk`` (1.125 GHz) and ``ring_clk`` (200 MHz) are asynchronous to each
+other. Each enters at the north edge and is buffered inside the block. The
+Liberty models give the insertion from the clock pin to the earliest and
+latest register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS min / max (ps)
+     - FF min / max (ps)
+     - Pin capacitance SS / FF (fF)
+   * - ``clk``
+     - 117.8 / 195.2
+     - 73.4 / 120.4
+     - 9.5 / 10.0
+   * - ``ring_clk``
+     - 82.9 / 92.3
+     - 51.6 / 57.2
+     - 7.2 / 7.6
+
+The hub balances the eight ``clk`` pins against each other and against the
+registers that talk to the block, using the insertion above. The
+figures are those of the models written from the layout of run r07, with
+no driver at the clock pin and no derate. The block's
+port budgets count from the mean clock arrival at its own registers (205 ps
+at SS and 119 ps at FF for ``clk`` in sign-off, with the derates), and the hand-off constraints
+name a register near that mean as the reference pin. So a symbol that leaves
+an equalizer register clocked at the same time as the block's registers has
+400 ps to reach ``sym_in`` and 355 ps to be taken from ``sym_out``.
+
+``adv_en`` comes from the chip's enable tree and may arrive up to 490 ps
+after that mean clock arrival. It is registered once at the north edge and
+reaches every enable in the block in the next cycle.
+
+The models' setup and hold already include the block's 5% on-chip
+variation, while their clock-to-output and clock-tree arcs are nominal. The
+hub applies its own 5% cell-delay derate to the block cell as to any other,
+and no derate to the block's check arcs. The models leave out the block's
+exceptions, so the reset pins appear with plain setup and hold arcs to their
+synchronizers: the hub treats both resets as asynchronous, as the hand-off
+constraints do.
+
+Ring
+====
+
+The eight blocks sit on one daisy chain of the configuration ring, with the
+ring output of each block wired to the ring input of the next. Each block's
+``ring_node_id`` strap must carry a number that no other block on the chain
+has. A block answers only the reads and writes whose node field equals its
+strap, and every other flit, including requests for numbers that no block
+carries, passes unchanged and in order. Each block adds two ``ring_clk``
+cycles (10 ns), so a flit leaves a chain of eight 16 cycles after it enters,
+whichever block answered it. ``tb/pnc_ring8_tb.sv`` runs such a chain
+(``make check-ring8``).
+
+Resets
+======
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asserted asynchronously and
+released through synchronizers in the block, so the hub needs no
+synchronizer of its own. After power-up either may be released first: the
+core asks for its configuration, and the ring side applies the shadow
+registers by itself, so every block starts running on its default
+configuration. A ring reset alone leaves the core running on its
+configuration. A core reset alone restarts the PLL and the delay line, and
+``sym_out`` is zero until the first symbol has passed the delay line again.
+The strap ``ring_node_id`` must be stable while either reset is released.
+
+Scan
+====
+
+The block has eight scan chains, stitched by placement. Chains 0 to 6 run on
+``clk`` and chain 7 on ``ring_clk``. Shift is at 100 MHz on both clocks,
+with ``scan_en`` and ``test_mode`` at 1. The chains invert (the kit's scan
+flops have an inverted output only), and ``scan_out`` is held at 0 while
+``scan_en`` is 0. In test mode the reset pins bypass the synchronizers. The
+shift-mode Liberty models give the scan ports' setup, hold and clock to
+output, so the hub can time the connections between blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length (flops)
+   * - 0 to 6
+     - ``clk``
+     - 772 each
+   * - 7
+     - ``ring_clk``
+     - 540
+
+Hold margin
+===========
+
+The block keeps a hold margin at FF for the hub's flat timing, where the
+block's hold paths see the hub's clock arrival and the neighbouring copies'
+wiring. Hold inside a flat block has been seen 4 to 6 ps worse than in the
+block alone on ASAP7, which the margin must cover. The worst hold slack
+at FF is +7.5 ps in both modes (run r07), so the block keeps 7.5 ps for the
+hub, against 4 to 6 ps expected. The hub must still run flat timing at FF
+with every copy's netlist and SPEF, because the margin is small. The worst
+hold paths are the ring inputs (``ring_in_data`` to the ring node's input
+register, +7.5 ps), which in the hub start at the previous copy's ring
+output, so the hub's wiring between copies adds to their delay and their
+margin.
+
+What rests on estimates
+=======================
+
+The memories have a typical view only. Their timing at SS and FF takes the
+typical arcs with a 10% derate, twice the cells', and the power and IR-drop
+figures take the specification's currents for them. Both are estimates, and
+must be checked again if the hub gets corner views of the memories.
