@@ -200,7 +200,7 @@ and one for the accumulators:
      - z = y (from F4); p = (cos, sin) of the table at i = θ[23:14], from ACC
    * - PD1
      - the four products zI*cos, zQ*sin, zQ*cos, zI*sin (24-bit);
-       mag = (|zI| + |zQ|) >> 1 (16-bit unsigned)
+       mag = (abs(zI) + abs(zQ)) >> 1 (16-bit unsigned)
    * - PD2
      - re = zI*cos + zQ*sin; im = zQ*cos - zI*sin (25-bit);
        lz = bit index of the leading one of mag (0 for mag <= 1); mag
@@ -215,7 +215,7 @@ and one for the accumulators:
      - r' = r + u3; f' = f + u2 + r; θ' = θ + f + u1 (old r, f and θ on the
        right, all modulo 2^24)
 
-The phase error e is im = |z| * 127 * sin(φ) normalised by a power of two, so
+The phase error e is im = abs(z) * 127 * sin(φ) normalised by a power of two, so
 it approximates the phase difference φ between tone and NCO in units of
 2^-16 turn, within a factor that depends on the angle of z (between about 0.6
 and 1.6). The loop gains are shifts k1, k2 and k3 (0 to 31) from the ring.
@@ -237,7 +237,7 @@ and ACC, the lock detector and the history recorder at steps s >= L_LF + 1,
 with L_LF = N_pad + T + 11. (For T = 16, the chosen value, N_pad = 6 and L_LF = 33.)
 
 **Lock detector.** At each step s >= L_LF + 1, the 8-bit counter lock_cnt
-becomes min(lock_cnt + 1, 255) when |e| < LOCK.threshold and re_pos, else 0,
+becomes min(lock_cnt + 1, 255) when abs(e) < LOCK.threshold and re_pos, else 0,
 with e and re_pos taken from PD3 before the step. ``locked`` is
 lock_cnt >= LOCK.length. A change of ``locked`` from 1 to 0 at step s, from
 the lock counter falling, is a loss of lock; it lands in the history recorder
