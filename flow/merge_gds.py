@@ -50,5 +50,8 @@ if empty:
     print("cells without a layout: " + " ".join(sorted(empty)))
     sys.exit(1)
 
-layout.write(gds)
+# No timestamps, so that the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds, options)
 print("wrote %s: %d cells under %s" % (gds, len(list(top.called_cells())), top.name))
