@@ -27,7 +27,7 @@ built.
    * - GDS
      - ``build/flow/final.gds`` (``make gds``)
      - the hub's GDS merge; it holds the block's cells and wires, and the
-       memories' layouts as the kit provides them
+       memories as empty cells (below)
    * - LEF abstract
      - ``handoff/pnc.lef``
      - placement and routing of the hub
@@ -51,8 +51,10 @@ built.
      - bit-exact outputs and history words for the hub's own tests
 
 The kit's memories are abstract: ``fakeregfile_128x64`` and
-``fakeram_256x64`` have a LEF, a typical Liberty view and a GDS that holds
-their outline and pins only, with no bit cells. The memory models used in
+``fakeram_256x64`` have a LEF and a typical Liberty view, and the kit gives
+no layout for them. In the block's GDS each memory is an empty cell of that
+name, placed where the memory stands, for the hub to fill with the real
+memory's layout. The memory models used in
 simulation are in ``tb/models``. ASAP7 has one set of extraction rules, so
 the SS and FF SPEF files are the same extraction, as at sign-off.
 
@@ -124,12 +126,12 @@ block's own straps, so the hub keeps its M8 outside the outline.
      - 71.9 mW, of which the memories 47.2 mW
      - r07
 
-The requirement's limit of 3% per rail covers the block and the hub
+The specification's limit of 3% per rail covers the block and the hub
 together, since their drops add. The block uses 1.05%, so the hub's grid
 must keep its own drop from the bumps to the block's M9 pins within about
-1.9%. The power figure is an estimate because the memories have a typical
-view only and their currents are the specification's figures (4 mW for each
-delay memory, 3 mW for the history memory).
+1.9%. Both figures are estimates. The memories' power comes from their
+typical view, and the IR drop takes the specification's currents for them
+(4 mW for each delay memory, 3 mW for the history memory).
 
 Clocks
 ======
