@@ -91,3 +91,13 @@ paths, the diagnosis and the fix.
      - 1 edge (global route)
      - 0
      - 7,688
+   * - `r08 <r08_release.rst>`_
+     - 7a4c6e8 (v1.0)
+     - clean checkout: make signoff, SIGNOFF PASS; release run, SIGNOFF PASS
+     - 39,620
+     - +36.0
+     - 0
+     - +7.5 (FF)
+     - 1 edge (global route)
+     - 0
+     - 7,688
