@@ -162,8 +162,8 @@ the shadow, and an apply copies every shadow to the core at once.
    * - 0x00
      - ID
      - RO
-     - 0x504E4301
-     - block identifier and version
+     - 0x504E4301 (1.0), 0x504E4302 (1.1)
+     - block identifier and release
    * - 0x01
      - NODE
      - RO
@@ -188,7 +188,8 @@ the shadow, and an apply copies every shadow to the core at once.
      - LOCK
      - RW
      - 0x00400400
-     - [15:0] threshold on abs(e); [23:16] length in steps
+     - [15:0] threshold on abs(e); [23:16] length in steps;
+       [24] squelch (release 1.1, reads 0 in release 1.0)
    * - 0x08
      - HISTORY
      - RW
@@ -233,6 +234,50 @@ the shadow, and an apply copies every shadow to the core at once.
      - RO
      - 0
      - bits 63:32 of the fetched word
+
+Output squelch (release 1.1)
+----------------------------
+
+Release 1.1 adds one configuration bit, LOCK[24] ``squelch``. It is a shadow
+like every other field and reaches the core only through an apply. While the
+applied squelch is 1, every output vector whose own phase was taken while
+the PLL was out of lock leaves the block as zero, so the demapper that
+follows never adapts on symbols rotated by a wrong phase. With squelch at 0,
+release 1.1 behaves exactly as release 1.0: every output, history word and
+ring response is the same, except the ID read and bit 24 of a LOCK read.
+
+The rule, in steps (enabled cycles, counted from 0 after the core's reset
+state ends as everywhere else):
+
+- L(k) is ``locked`` as the lock detector evaluates it for step k:
+  lock_cnt as it stands before step k, compared with LOCK.length in force
+  at step k, L(k) = lock_cnt >= length. It is 0 (not locked) for k < 0,
+  that is, for the first three steps after a reset.
+- The vector that ``sym_out`` takes at step m is replaced by zero when the
+  squelch in force at step m is 1 and L(m - 3) is 0.
+
+The three steps are the distance from the phase to its own error. The vector
+that leaves at step m was rotated by θ after step m - 9 (design
+specification, Alignment), and the error of that θ enters lock_cnt at step
+m - 4, so L(m - 3) is the first ``locked`` that includes it. A vector is
+therefore judged by the lock count that includes the error of its own phase.
+
+Consequences that a testbench can rely on:
+
+- A LOCK length of 0 makes L(k) = 1 at every step, so squelch has no effect.
+- With LOCK length n >= 1, a single bad error that clears lock_cnt at step k
+  zeroes the vectors from step k + 4 on, and the first vector that passes
+  again is the one at step k' + 4, where k' is the step at which lock_cnt
+  reaches n again. Vectors that are zero anyway (not valid, or in reset)
+  stay zero.
+- Squelch applied with stamp s acts on the vector taken at step s and later;
+  a LOCK length applied with stamp s changes L(k) from k = s, and so the
+  vectors from step s + 3 on. An apply that changes squelch in the same step
+  as a change of lock is decided by the rule alone: both sides of the rule
+  are taken at their own steps, with no priority between them.
+- The squelch decision is held through gaps in ``adv_en``: L is carried in
+  registers that advance only at steps, so a stream with gaps is
+  bit-identical to the gap-free one.
 
 Fetched words
 -------------
@@ -355,6 +400,9 @@ Collisions
      - loss of lock first, then arm, then trigger
    * - apply and history trigger with one stamp
      - order free; the trigger's post count comes from either configuration
+   * - apply that changes squelch, and a change of lock, in one step
+     - each is taken at its own step by the squelch rule (release 1.1);
+       neither wins
 
 Resets
 ======
@@ -373,8 +421,13 @@ Resets
        reset up to four ``ring_clk`` cycles after ``rst_n`` rises, and until
        then treats writes to APPLY, HISTORY_CMD and FETCH as made while the
        core is in reset.
+       In release 1.1 the core's squelch returns to 0 and the carried
+       ``locked`` registers to not locked; the automatic apply then loads
+       squelch from the shadow with every other field.
    * - ``ring_rst_n`` alone
      - Ring registers and status return to defaults; the node forwards
-       nothing. The core keeps running on its configuration.
+       nothing. The core keeps running on its configuration. In release 1.1
+       the squelch shadow returns to 0, while the core keeps its squelch
+       until the next apply.
    * - both
      - Either may be released first.

@@ -834,3 +834,109 @@ Budgets
      - 3% per rail
      - at the block's M9 pins, with 4 mW for each 1R1W macro and 3 mW for
        the history macro; the hub's own grid drop comes on top
+
+Release 1.1: output squelch
+===========================
+
+Release 1.1 zeroes the block's output while the PLL is out of lock, when the
+hub sets LOCK[24] ``squelch``. The interface description gives the register
+bit and the step rule. Release 1.0 is signed off and placed in the hub, so
+1.1 is made as an ECO on 1.0's final routed database: 1.0's RTL, testbench
+and flow stay as they are, and ``make`` still rebuilds 1.0 bit for bit. The
+RTL, model and testbench changes are patches in ``eco/`` that ``make``
+applies to a copy, and the patched RTL is synthesized only to prove the
+ECO's netlist equal to it.
+
+Function
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Loads
+   * - ``u_ring.shadow_squelch``
+     - ``ring_clk``
+     - 0 (ring reset)
+     - payload bit 24 on a write to LOCK
+   * - ``u_ring.xfer_squelch``
+     - ``ring_clk``
+     - none
+     - ``shadow_squelch`` when an apply starts, with the other transfer
+       fields
+   * - ``u_ctrl.cfg_squelch``
+     - ``clk``
+     - 0 (core reset)
+     - ``xfer_squelch`` at the configuration load
+   * - ``u_pll.locked_delay[0..2]``
+     - ``clk``, gated like ``lock_cnt``
+     - 0, not locked (core reset)
+     - ``locked``, then each the one before, at every step
+
+Each slice's ``sym_out`` register loads zero when its word is not valid,
+when the core is in reset, or, new in 1.1, when ``cfg_squelch`` is 1 and
+``locked_delay[2]`` is 0.
+
+**Why three steps.** ``locked`` in the cycle that ends with step k compares
+lock_cnt after step k - 1. The word that leaves at step m was rotated by θ
+after step m - 9 (Alignment), whose error reaches PD3 at m - 5 and lock_cnt
+at step m - 4 (Loop delay: PD0 pairs θ with its tone sample one step later,
+and PD3 holds the error three steps after PD0). The first ``locked`` that
+includes that error is the one of the cycle ending with step m - 3, which
+``locked_delay[2]`` holds in the cycle that ends with step m. With fewer
+stages the decision would lead the phase: a single bad phase would zero
+good words and let the bad word pass.
+
+The squelch term reaches ``sym_out`` only, so the PLL, the lock detector, the
+history recorder, the delay line and the ring latency are those of 1.0. The
+ID reads 0x504E4302, and a LOCK read returns bit 24; with squelch at 0
+nothing else differs from 1.0.
+
+The ECO
+-------
+
+The stage ``eco/squelch.tcl`` runs on 1.0's final database and finds every
+object it changes by its name in 1.0's netlist:
+
+- Ring node: the new shadow and transfer bits copy the load logic of LOCK's
+  bit 16 and of its transfer bit, with payload bit 24 and the new bit in
+  place of theirs. A small decode of the flit input register (valid,
+  operation, node against ``ring_node_id``, address 0x00 or 0x07) changes
+  the read data at the D pins of ``ring_out_data`` bits 0, 1 and 24: the ID's
+  two low bits and the squelch read-back.
+- Core: ``cfg_squelch`` copies the load logic of ``cfg_lock_length[0]``. An
+  8-bit comparator of ``lock_cnt`` and ``cfg_lock_length`` gives ``locked``,
+  carried in three flops beside ``lock_cnt`` on its gated clock. One gate
+  near the PLL forms ``cfg_squelch`` and not ``locked_delay[2]``, and one gate
+  per slice adds it to the keep term at the root of its buffer tree, ahead
+  of the 64 leaves that zero ``sym_out``.
+- Scan: the two ring flops are appended to chain 7, the four core flops to
+  the core chains whose ends lie nearest.
+
+The estimate is 70 cells: about 30 in the ring node (two flops, their load
+logic, a decode of about 20 cells and three gates at the read data), and
+about 35 in the core (four flops, the comparator of about 16 cells, three
+reset gates, the squelch gate and four keep gates), with a few buffers on
+the long nets. The sign-off goals allow twice that, no start cell moved,
+and about 300 nets routed again.
+
+Every start cell keeps its place: the stage locks the routed cells, removes
+fillers only where new cells go, legalizes the new cells alone and fills
+again. Only nets whose pins changed are routed again, and repair touches
+only what the change needs. The ECO's own sign-off configuration
+(``signoff/pnc_eco.toml``) holds the same limits as 1.0, and its frozen
+check keeps ports, pins and their order, the outline, the placement of every
+start cell and the clock tree, whose only new sinks are the six new flops.
+
+Timing
+------
+
+The longest new path is ``locked_delay[2]`` (north-east, beside the PLL)
+through the squelch gate, about 100 um of wire to each slice's keep gate,
+the keep tree and the leaf NOR into ``sym_out``: about 0.5 ns against the
+0.85 ns that the SS corner leaves after uncertainty. The decode and the
+read-data gates sit in the 5 ns ring domain. ``xfer_squelch`` to
+``cfg_squelch`` is a crossing like every other transfer bit, inside the same
+qualified scheme and bound.
