@@ -141,13 +141,16 @@ $(FLOW_DIR)/reports/clock_trees.txt: $(FLOW_DIR)/13_final.odb flow/clock_report.
 
 FORCE:
 
-# Sign-off: every result from the committed files, then the sign-off command
-# and the project's own checks; both run even if the first fails
+# Sign-off of both levels, release 1.0 and its ECO release 1.1: every result
+# from the committed files, then for each level the sign-off command and the
+# project's own checks. Each runs even if one before it fails.
 .PHONY: signoff
-signoff: gds views
+signoff: gds views eco
 	status=0; \
 	signoff run signoff/pnc.toml --out $(BUILD)/signoff/pnc || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run signoff/pnc_eco.toml --out $(BUILD)/signoff/pnc_eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 clean:
@@ -155,3 +158,4 @@ clean:
 
 include signoff/checks.mk
 include flow/views.mk
+include eco/eco.mk

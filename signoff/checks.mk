@@ -74,12 +74,14 @@ check-placed: $(FLOW_DIR)/$(PLACED_STAGE).odb
 	$(call layout_check,placed,CHECK_DB=$(FLOW_DIR)/$(PLACED_STAGE).odb CHECK_SDC="$(MODE_SDC)")
 
 # Four-state run of the RTL, with own models of the kit cells it instantiates
-KIT_CELL_MODELS := $(sort $(wildcard tb/cells/*.sv))
+# (TB_DIR: release 1.1 runs its checks on the patched copy of tb/)
+TB_DIR ?= tb
+KIT_CELL_MODELS := $(sort $(wildcard $(TB_DIR)/cells/*.sv))
 
-check-four-state: $(RTL_FILES) $(KIT_CELL_MODELS) tb/pnc_xcheck_tb.sv
+check-four-state: $(RTL_FILES) $(KIT_CELL_MODELS) $(TB_DIR)/pnc_xcheck_tb.sv
 	@mkdir -p $(CHECK_DIR)
 	@echo "== four_state"
-	@printf '%s\n' $(RTL_FILES) $(KIT_CELL_MODELS) tb/models/*.sv tb/pnc_xcheck_tb.sv > $(CHECK_DIR)/four_state.f
+	@printf '%s\n' $(RTL_FILES) $(KIT_CELL_MODELS) $(TB_DIR)/models/*.sv $(TB_DIR)/pnc_xcheck_tb.sv > $(CHECK_DIR)/four_state.f
 	@$(call simulate,$(CHECK_DIR)/four_state.f,pnc_xcheck_tb) > $(CHECK_DIR)/four_state.log 2>&1; status=$$?; \
 	  grep -vE 'warning' $(CHECK_DIR)/four_state.log | tail -n 12; \
 	  test $$status -eq 0 && grep -q '^XCHECK PASS' $(CHECK_DIR)/four_state.log
@@ -88,10 +90,10 @@ check-four-state: $(RTL_FILES) $(KIT_CELL_MODELS) tb/pnc_xcheck_tb.sv
 # node's configuration and resets of the whole chain
 .PHONY: check-ring8
 
-check-ring8: $(RTL_FILES) $(KIT_CELL_MODELS) tb/pnc_ring8_tb.sv
+check-ring8: $(RTL_FILES) $(KIT_CELL_MODELS) $(TB_DIR)/pnc_ring8_tb.sv
 	@mkdir -p $(CHECK_DIR)
 	@echo "== ring8"
-	@printf '%s\n' $(RTL_FILES) $(KIT_CELL_MODELS) tb/models/*.sv tb/pnc_ring8_tb.sv > $(CHECK_DIR)/ring8.f
+	@printf '%s\n' $(RTL_FILES) $(KIT_CELL_MODELS) $(TB_DIR)/models/*.sv $(TB_DIR)/pnc_ring8_tb.sv > $(CHECK_DIR)/ring8.f
 	@$(call simulate,$(CHECK_DIR)/ring8.f,pnc_ring8_tb) > $(CHECK_DIR)/ring8.log 2>&1; status=$$?; \
 	  grep -vE 'warning' $(CHECK_DIR)/ring8.log | tail -n 20; \
 	  test $$status -eq 0 && grep -q '^RING8 PASS' $(CHECK_DIR)/ring8.log
@@ -123,10 +125,10 @@ $(SCAN_DIR)/gates.v: $(SCAN_DIR)/netlist.v
 $(SCAN_DIR)/chains.txt: $(CHECK_DEF)
 	$(call layout_check,chains,CHECK_DEF=$(CHECK_DEF) CHECK_CHAINS=$@)
 
-check-scan-shift: $(SCAN_DIR)/cells.v $(SCAN_DIR)/gates.v $(SCAN_DIR)/netlist.v $(SCAN_DIR)/chains.txt tb/pnc_scan_tb.sv
+check-scan-shift: $(SCAN_DIR)/cells.v $(SCAN_DIR)/gates.v $(SCAN_DIR)/netlist.v $(SCAN_DIR)/chains.txt $(TB_DIR)/pnc_scan_tb.sv
 	@echo "== scan_shift"
-	@printf '%s\n' $(SCAN_DIR)/cells.v $(SCAN_DIR)/gates.v tb/cells/ICGx1_ASAP7_75t_L.sv tb/scan/*.sv \
-	  $(SCAN_DIR)/netlist.v tb/pnc_scan_tb.sv > $(SCAN_DIR)/scan.f
+	@printf '%s\n' $(SCAN_DIR)/cells.v $(SCAN_DIR)/gates.v $(TB_DIR)/cells/ICGx1_ASAP7_75t_L.sv $(TB_DIR)/scan/*.sv \
+	  $(SCAN_DIR)/netlist.v $(TB_DIR)/pnc_scan_tb.sv > $(SCAN_DIR)/scan.f
 	@$(call simulate,$(SCAN_DIR)/scan.f,pnc_scan_tb) \
 	  $$(awk '{ printf "+length%d=%d +invert%d=%d ", $$1, $$2, $$1, $$3 }' $(SCAN_DIR)/chains.txt) \
 	  > $(SCAN_DIR)/scan.log 2>&1; status=$$?; \
