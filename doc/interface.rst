@@ -251,8 +251,9 @@ state ends as everywhere else):
 
 - L(k) is ``locked`` as the lock detector evaluates it for step k:
   lock_cnt as it stands before step k, compared with LOCK.length in force
-  at step k, L(k) = lock_cnt >= length. It is 0 (not locked) for k < 0,
-  that is, for the first three steps after a reset.
+  at step k, L(k) = lock_cnt >= length. L(-3), L(-2) and L(-1) are 0 (not
+  locked): they decide the vectors of steps 0, 1 and 2 after a reset, which
+  are zero anyway.
 - The vector that ``sym_out`` takes at step m is replaced by zero when the
   squelch in force at step m is 1 and L(m - 3) is 0.
 
@@ -264,7 +265,9 @@ therefore judged by the lock count that includes the error of its own phase.
 
 Consequences that a testbench can rely on:
 
-- A LOCK length of 0 makes L(k) = 1 at every step, so squelch has no effect.
+- With a LOCK length of 0 in force from step s, L(k) = 1 for k >= s, so
+  squelch has no effect on the vectors from step s + 3 on. The vectors of
+  steps s to s + 2 are still judged by the length that was in force before.
 - With LOCK length n >= 1, a single bad error that clears lock_cnt at step k
   zeroes the vectors from step k + 4 on, and the first vector that passes
   again is the one at step k' + 4, where k' is the step at which lock_cnt

@@ -906,14 +906,20 @@ object it changes by its name in 1.0's netlist:
   operation, node against ``ring_node_id``, address 0x00 or 0x07) changes
   the read data at the D pins of ``ring_out_data`` bits 0, 1 and 24: the ID's
   two low bits and the squelch read-back.
-- Core: ``cfg_squelch`` copies the load logic of ``cfg_lock_length[0]``. An
-  8-bit comparator of ``lock_cnt`` and ``cfg_lock_length`` gives ``locked``,
+- Core: ``cfg_squelch`` copies the load logic of ``cfg_lock_length[0]``.
+  Synthesis merged 1.0's ``locked`` into its loads, so the flat netlist has
+  no net of that name; an 8-bit comparator of ``lock_cnt`` and
+  ``cfg_lock_length`` gives it again,
   carried in three flops beside ``lock_cnt`` on its gated clock. One gate
   near the PLL forms ``cfg_squelch`` and not ``locked_delay[2]``, and one gate
   per slice adds it to the keep term at the root of its buffer tree, ahead
   of the 64 leaves that zero ``sym_out``.
-- Scan: the two ring flops are appended to chain 7, the four core flops to
-  the core chains whose ends lie nearest.
+- Scan: the two ring flops are appended to chain 7, and the four core flops
+  one each to the four core chains whose ends lie nearest, so no core chain
+  grows by more than one. Chains 0 to 6 stay within one flop of each other.
+  The lengths and the end-to-end inversion of every chain after the ECO
+  are in the integration notes; the scan shift simulation traces them
+  from the ECO's layout.
 
 The estimate is 70 cells: about 30 in the ring node (two flops, their load
 logic, a decode of about 20 cells and three gates at the read data), and
@@ -922,9 +928,11 @@ reset gates, the squelch gate and four keep gates), with a few buffers on
 the long nets. The sign-off goals allow twice that, no start cell moved,
 and about 300 nets routed again.
 
-Every start cell keeps its place: the stage locks the routed cells, removes
-fillers only where new cells go, legalizes the new cells alone and fills
-again. Only nets whose pins changed are routed again, and repair touches
+Every start cell (1.0's instances other than fillers, the memories
+included) keeps its place, orientation and size: the stage locks the routed
+cells, removes fillers, legalizes the new cells alone and fills again. A
+repair may add buffers but resizes no start cell. The power grid and the
+pins are not touched, so the LEF of 1.1 equals that of 1.0. Only nets whose pins changed are routed again, and repair touches
 only what the change needs. The ECO's own sign-off configuration
 (``signoff/pnc_eco.toml``) holds the same limits as 1.0, and its frozen
 check keeps ports, pins and their order, the outline, the placement of every

@@ -88,3 +88,23 @@ eco-signoff: eco
 	signoff run signoff/pnc_eco.toml --out $(BUILD)/signoff/pnc_eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
+
+# CI of release 1.1: the patched model's tests, the functional sign-off
+# checks of the ECO's configuration beside 1.0's, and the early sign-off on
+# its synthesized netlist
+CI_STEPS += ci-eco-model ci-eco-early
+CI_BACKGROUND += ci-eco-function
+.PHONY: ci-eco-model ci-eco-function ci-eco-early
+
+ci-eco-model: $(ECO_SRC)/done
+	python3 -m pytest -q $(ECO_SRC)/model/
+
+ci-eco-function: $(ECO_SRC)/done
+	signoff run signoff/pnc_eco.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_eco \
+	  > $(CI_DIR)/eco_function.out 2>&1; cat $(CI_DIR)/eco_function.out
+	$(call SIGNOFF_PARTIAL,$(CI_DIR)/eco_function.out)
+
+ci-eco-early: eco-synth
+	signoff run signoff/pnc_eco.toml --early $(ECO_SYNTH_DIR)/pnc.v --out $(SIGNOFF_OUT)/eco_early \
+	  > $(CI_DIR)/eco_early.out 2>&1; cat $(CI_DIR)/eco_early.out
+	$(call SIGNOFF_PARTIAL,$(CI_DIR)/eco_early.out)

@@ -140,10 +140,12 @@ check-scan-shift: $(SCAN_DIR)/cells.v $(SCAN_DIR)/gates.v $(SCAN_DIR)/netlist.v 
 # eight blocks, the flow through global placement and chain stitching with
 # its own check, the equivalence of that netlist with the RTL, the early
 # sign-off on its DEF, and the floorplan check on the placed layout. The
-# functional checks run beside the rest.
+# functional checks run beside the rest. Release 1.1 adds its own steps in
+# eco/eco.mk.
 CI_DIR := $(CHECK_DIR)/ci
 SIGNOFF_OUT ?= build/signoff
 CI_STEPS := ci-ring8 ci-place ci-equiv ci-early ci-floorplan
+CI_BACKGROUND := ci-function
 
 .PHONY: ci ci-model ci-function $(CI_STEPS)
 
@@ -159,14 +161,19 @@ ci:
 	$(MAKE) --no-print-directory ci-model > $(CI_DIR)/ci-model.log 2>&1; \
 	step ci-model $$? $$(($$(date +%s) - start)); \
 	function_start=$$(date +%s); \
-	$(MAKE) --no-print-directory ci-function > $(CI_DIR)/ci-function.log 2>&1 & function_job=$$!; \
+	jobs=""; \
+	for name in $(CI_BACKGROUND); do \
+	  $(MAKE) --no-print-directory $$name > $(CI_DIR)/$$name.log 2>&1 & jobs="$$jobs $$name:$$!"; \
+	done; \
 	for name in $(CI_STEPS); do \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$name > $(CI_DIR)/$$name.log 2>&1; \
 	  step $$name $$? $$(($$(date +%s) - start)); \
 	done; \
-	wait $$function_job; \
-	step ci-function $$? $$(($$(date +%s) - function_start)); \
+	for job in $$jobs; do \
+	  wait $${job#*:}; \
+	  step $${job%%:*} $$? $$(($$(date +%s) - function_start)); \
+	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
