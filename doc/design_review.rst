@@ -248,8 +248,9 @@ by hand and ran nothing; that reading gave F1 to F4.
      - serious
      - ``xfer_squelch`` joins the transfer register, loaded when the apply
        starts, inside the listed qualified crossing.
-     - bench ``SQUELCH_AFTER_APPLY`` and ``SQUELCH_RESET`` (a ring reset
-       during an apply in flight), against the model
+     - bench ``squelch`` (release 1.1): a LOCK write in the slot right after
+       an apply, both ways, and ring resets 0.5 to 11 ns into an apply of
+       squelch, each against the model
    * - E2
      - The squelch window led the symbol's own phase by three steps: with
        LOCK length 1, one bad phase after step k zeroed the good output
@@ -259,8 +260,9 @@ by hand and ran nothing; that reading gave F1 to F4.
      - ``locked`` is carried three steps, reset to not locked, so that each
        output is judged by the lock count that includes its own phase's
        error; the interface states the step rule and the effect of length 0.
-     - bench ``SQUELCH_LOCK`` (lock lost and regained at LOCK length 1, 4
-       and 64, zeroed steps bit-exact with the model); model tests
+     - bench ``squelch`` (release 1.1): lock lost and regained at LOCK
+       length 1, 4 and 64, zeroed steps bit-exact with the model; model
+       tests
    * - E3
      - The frozen check's clock-tree item counts sinks, so the new flops
        would fail it on the first ECO run.
@@ -292,7 +294,8 @@ by hand and ran nothing; that reading gave F1 to F4.
      - minor
      - The interface states that length 0 acts on the vectors from step
        s + 3 on, and that L(-3) to L(-1) are 0 after a reset.
-     - model test of an apply of length 0 while squelched
+     - model test ``test_lock_length_applied_acts_three_steps_on``; bench
+       ``squelch`` (length 0 applied at a chosen step)
    * - F2
      - The frozen placement would count removed fillers, and the plan let a
        repair resize a start cell that gains loads, which moves its

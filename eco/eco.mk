@@ -11,7 +11,7 @@ ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 eco-src: $(ECO_SRC)/done
 
 $(ECO_DIR)/src.sha256: $(RTL_FILES) $(wildcard tb/*.sv tb/*/*.sv tb/*/*.v) $(wildcard model/*.py) \
-  tests/cases/gen_cases.py $(wildcard $(ECO_PATCHES)) FORCE
+  tests/cases/gen_cases.py tests/cases/README.rst $(ECO_PATCHES) FORCE
 	$(call write_stamp,eco-src)
 
 $(ECO_SRC)/done: $(ECO_DIR)/src.sha256
@@ -20,7 +20,7 @@ $(ECO_SRC)/done: $(ECO_DIR)/src.sha256
 	cp -r rtl tb model $(ECO_SRC)/
 	cp tests/cases/gen_cases.py tests/cases/README.rst $(ECO_SRC)/tests/cases/
 	for patch in $(ECO_PATCHES); do \
-	  if [ -s $$patch ]; then patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; fi; \
+	  patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
 	done
 	python3 $(ECO_SRC)/tests/cases/gen_cases.py > $(ECO_DIR)/gen_cases.log 2>&1
 	touch $@
