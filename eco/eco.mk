@@ -34,8 +34,9 @@ ECO_FLOW_DIR := $(ECO_DIR)/flow
 eco-synth: $(ECO_SRC)/done
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)"
 
-# The ECO stage on release 1.0's final database. Its outputs take the names
-# of a final stage, so that views, pictures and checks run on it unchanged.
+# The ECO stage on release 1.0's final database. Its outputs also take the
+# names of a final stage, so that views, pictures and checks run on it
+# unchanged.
 ECO_FINAL := $(ECO_FLOW_DIR)/13_final.odb
 ECO_STAGE_DEPS := $(FLOW_DIR)/13_final.odb eco/squelch.tcl flow/settings.tcl tools/layout_options.tcl \
   $(FUNC_SDC) $(SHIFT_SDC)
@@ -50,6 +51,10 @@ $(ECO_FINAL): $(ECO_DIR)/stage.sha256
 	rm -f $(ECO_FLOW_DIR)/logs/eco.log
 	FLOW_DIR=$(ECO_FLOW_DIR) ECO_START=$(FLOW_DIR)/13_final.odb \
 	  $(TIMED) $(ECO_FLOW_DIR)/logs/eco.log $(LAYOUT_RUN) eco/squelch.tcl >> $(ECO_FLOW_DIR)/logs/eco.log 2>&1
+	ln -f $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/13_final.def
+	ln -f $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/13_final.v
+	ln -f $(ECO_FLOW_DIR)/eco.spef $(ECO_FLOW_DIR)/12_eco.spef
+	ln -f $(ECO_FLOW_DIR)/eco.odb $@
 
 $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/12_eco.spef: $(ECO_FINAL) ;
 
