@@ -63,6 +63,9 @@ $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha256
 	$(TIMED) $(FLOW_DIR)/logs/$(1).log $(LAYOUT_RUN) flow/$(2).tcl >> $(FLOW_DIR)/logs/$(1).log 2>&1
 endef
 
+# Release 1.1's views and checks run these rules in a make of their own on
+# the ECO's layout (eco/eco.mk), which the stages must never rebuild
+ifeq ($(ECO_SUBMAKE),)
 $(eval $(call stage,1_floorplan,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call stage,2_pdn,pdn,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stage,3_scan_swap,scan_swap,$(FLOW_DIR)/2_pdn.odb))
@@ -76,6 +79,7 @@ $(eval $(call stage,10_detail_route,detail_route,$(FLOW_DIR)/9_global_route.odb,
 $(eval $(call stage,11_finish,finish,$(FLOW_DIR)/10_detail_route.odb))
 $(eval $(call stage,12_eco,eco,$(FLOW_DIR)/11_finish.odb,flow/report.tcl $(SHIFT_SDC)))
 $(eval $(call stage,13_final,final,$(FLOW_DIR)/12_eco.odb))
+endif
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb

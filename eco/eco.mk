@@ -1,13 +1,31 @@
 # Release 1.1: output squelch, an ECO on release 1.0's routed database
+#
+# Release 1.1's views, pictures and own checks run release 1.0's rules again
+# in a make of their own, on the ECO's folders (ECO_LEVEL below). That make
+# must not see this file's rules, whose targets it shares.
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_FINAL := $(ECO_FLOW_DIR)/13_final.odb
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+
+# Release 1.0's layout, which the ECO starts from
+BASE_FLOW_DIR := $(BUILD)/flow
+
+ECO_LEVEL = ECO_SUBMAKE=1 FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) VIEWS_DIR=$(ECO_DIR)/views \
+  CHECK_DIR=$(ECO_DIR)/checks TB_DIR=$(ECO_SRC)/tb HANDOFF_DIR=handoff/1.1 RTL_FILES="$(ECO_RTL)" \
+  CHECK_STAGE=13_final CHECK_START_DEF=$(BASE_FLOW_DIR)/3_scan_swap.def
+
+ifeq ($(ECO_SUBMAKE),)
+
+.PHONY: eco eco-src eco-synth eco-stage eco-gds eco-views eco-picture eco-checks eco-signoff
 
 # Patched copy of the RTL, model, testbench and cases
 # Release 1.0's files stay as they are; the patches apply to a copy, and the
 # cases are regenerated there by the patched model.
-.PHONY: eco-src
 eco-src: $(ECO_SRC)/done
 
 $(ECO_DIR)/src.sha256: $(RTL_FILES) $(wildcard tb/*.sv tb/*/*.sv tb/*/*.v) $(wildcard model/*.py) \
@@ -26,19 +44,13 @@ $(ECO_SRC)/done: $(ECO_DIR)/src.sha256
 	touch $@
 
 # The patched RTL, synthesized only to prove the ECO's netlist equal to it
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-
-.PHONY: eco-synth eco-stage eco-gds eco-views eco-checks eco-signoff eco
 eco-synth: $(ECO_SRC)/done
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)"
 
 # The ECO stage on release 1.0's final database. Its outputs also take the
 # names of a final stage, so that views, pictures and checks run on it
 # unchanged.
-ECO_FINAL := $(ECO_FLOW_DIR)/13_final.odb
-ECO_STAGE_DEPS := $(FLOW_DIR)/13_final.odb eco/squelch.tcl flow/settings.tcl tools/layout_options.tcl \
+ECO_STAGE_DEPS := $(BASE_FLOW_DIR)/13_final.odb eco/squelch.tcl flow/settings.tcl tools/layout_options.tcl \
   $(FUNC_SDC) $(SHIFT_SDC)
 
 eco-stage: $(ECO_FINAL)
@@ -48,32 +60,21 @@ $(ECO_DIR)/stage.sha256: $(ECO_STAGE_DEPS) FORCE
 
 $(ECO_FINAL): $(ECO_DIR)/stage.sha256
 	mkdir -p $(ECO_FLOW_DIR)/logs
-	rm -f $(ECO_FLOW_DIR)/logs/eco.log
-	FLOW_DIR=$(ECO_FLOW_DIR) ECO_START=$(FLOW_DIR)/13_final.odb \
+	rm -f $(ECO_FLOW_DIR)/logs/eco.log $(ECO_FLOW_DIR)/13_final.* $(ECO_FLOW_DIR)/12_eco.spef
+	FLOW_DIR=$(ECO_FLOW_DIR) ECO_START=$(BASE_FLOW_DIR)/13_final.odb \
 	  $(TIMED) $(ECO_FLOW_DIR)/logs/eco.log $(LAYOUT_RUN) eco/squelch.tcl >> $(ECO_FLOW_DIR)/logs/eco.log 2>&1
-	ln -f $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/13_final.def
-	ln -f $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/13_final.v
-	ln -f $(ECO_FLOW_DIR)/eco.spef $(ECO_FLOW_DIR)/12_eco.spef
-	ln -f $(ECO_FLOW_DIR)/eco.odb $@
+	cp $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/13_final.def
+	cp $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/13_final.v
+	cp $(ECO_FLOW_DIR)/eco.spef $(ECO_FLOW_DIR)/12_eco.spef
+	cp $(ECO_FLOW_DIR)/eco.odb $@
 
-$(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/12_eco.spef: $(ECO_FINAL) ;
+$(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/eco.spef: $(ECO_FINAL) ;
 
-# GDS of the ECO's layout
+# GDS, views, pictures and own checks of the ECO's layout
 ECO_GDS := $(ECO_FLOW_DIR)/final.gds
-eco-gds: $(ECO_GDS)
 
-$(ECO_DIR)/gds.sha256: $(ECO_FINAL) flow/merge_gds.py FORCE
-	$(call write_stamp,klayout flow/merge_gds.py)
-
-$(ECO_GDS): $(ECO_DIR)/gds.sha256
-	klayout -zz -r flow/merge_gds.py -rd platform=$(PLATFORM_DIR) \
-	  -rd def_file=$(ECO_FLOW_DIR)/final.def -rd gds=$@ > $(ECO_FLOW_DIR)/logs/gds.log 2>&1
-
-# Views, pictures and own checks of release 1.1: the rules of release 1.0,
-# run on the ECO's folders. The ECO's database is never remade by them (-o).
-ECO_LEVEL = FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) VIEWS_DIR=$(ECO_DIR)/views \
-  CHECK_DIR=$(ECO_DIR)/checks TB_DIR=$(ECO_SRC)/tb HANDOFF_DIR=handoff/1.1 RTL_FILES="$(ECO_RTL)" \
-  CHECK_STAGE=13_final CHECK_START_DEF=$(FLOW_DIR)/3_scan_swap.def -o $(ECO_FINAL)
+eco-gds: $(ECO_FINAL)
+	$(MAKE) --no-print-directory gds $(ECO_LEVEL)
 
 eco-views: $(ECO_FINAL)
 	$(MAKE) --no-print-directory views $(ECO_LEVEL)
@@ -81,11 +82,11 @@ eco-views: $(ECO_FINAL)
 eco-picture: $(ECO_FINAL)
 	$(MAKE) --no-print-directory picture $(ECO_LEVEL)
 
-eco-checks: $(ECO_SRC)/done $(ECO_FINAL) $(ECO_GDS) $(FLOW_DIR)/3_scan_swap.def
+eco-checks: $(ECO_SRC)/done eco-gds $(BASE_FLOW_DIR)/3_scan_swap.def
 	$(MAKE) --no-print-directory checks $(ECO_LEVEL)
 
 # Everything that release 1.1's sign-off reads
-eco: eco-synth $(ECO_GDS) eco-views
+eco: eco-synth eco-gds eco-views
 
 # Release 1.1 alone, while working on it
 eco-signoff: eco
@@ -113,3 +114,5 @@ ci-eco-early: eco-synth
 	signoff run signoff/pnc_eco.toml --early $(ECO_SYNTH_DIR)/pnc.v --out $(SIGNOFF_OUT)/eco_early \
 	  > $(CI_DIR)/eco_early.out 2>&1; cat $(CI_DIR)/eco_early.out
 	$(call SIGNOFF_PARTIAL,$(CI_DIR)/eco_early.out)
+
+endif
