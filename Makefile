@@ -23,7 +23,7 @@ TIMED = /usr/bin/time -f "%e s wall, %M kB" -a -o
   global_route detail_route finish eco final gds picture clean FORCE
 .DELETE_ON_ERROR:
 
-all: gds
+all: gds eco-gds
 
 include tools/tools.mk
 include tools/units.mk

@@ -251,3 +251,76 @@ The memories have a typical view only. Their timing at SS and FF takes the
 typical arcs with a 10% derate, twice the cells', and the power and IR-drop
 figures take the specification's currents for them. Both are estimates, and
 must be checked again if the hub gets corner views of the memories.
+
+Release 1.1
+===========
+
+Release 1.1 adds the output squelch (LOCK[24], interface description) as an
+ECO on release 1.0's routed layout. For the hub, nothing changes at the
+pins: ports, pin shapes, pin order, outline, power pins and the placement
+of every cell of 1.0 are kept, and the 1.1 LEF is byte for byte the 1.0 LEF.
+A hub placed with 1.0 takes 1.1 by swapping the GDS, netlist, SPEF,
+Liberty and constraints. The views of 1.1 are built by ``make eco-views``
+into ``build/eco/views/``, and its text views are kept in ``handoff/1.1/``;
+the views of 1.0 in ``handoff/`` stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ID (0x00)
+     - 0x504E4301
+     - 0x504E4302
+   * - LOCK (0x07) bit 24
+     - reads 0, ignores writes
+     - ``squelch``, RW, reset 0, applied like every other field
+   * - Output with squelch at 0
+     - \-
+     - the same as 1.0, word for word
+   * - GDS
+     - ``build/flow/final.gds``
+     - ``build/eco/flow/final.gds`` (``make eco-gds``)
+   * - Netlist, SPEF
+     - ``build/views/``
+     - ``build/eco/views/``
+   * - LEF, Liberty, constraints
+     - ``handoff/``
+     - ``handoff/1.1/``
+
+Software tells the releases apart by the ID. A driver written for 1.0 runs
+on 1.1 unchanged, since it writes bit 24 of LOCK as 0 (a write of all ones
+to LOCK would turn squelch on at the next apply).
+
+The hand-off constraints of 1.1 name other reference registers for the port
+budgets than those of 1.0, because the six new flops move the mean clock
+arrival that picks them; the budgets themselves are the same.
+
+Scan chains of release 1.1, traced from the ECO's layout (``make
+eco-checks``). The inversion is the chain's polarity from ``scan_in`` to
+``scan_out`` (1: inverted), which changes with an odd number of added flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length in 1.0
+     - Length in 1.1
+     - Inversion in 1.1
+   * - 0, 1, 5
+     - ``clk``
+     - 772
+     - 772
+     - 0
+   * - 2, 3, 4, 6
+     - ``clk``
+     - 772
+     - 773
+     - 1
+   * - 7
+     - ``ring_clk``
+     - 540
+     - 542
+     - 0

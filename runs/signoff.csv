@@ -18,3 +18,22 @@ pnc,setup_slack_ns,0.035988
 pnc,synth_cells,35739
 pnc,timed_endpoints,25442
 pnc,wire_length_um,205007
+pnc_eco,bench_cycles,3507
+pnc_eco,bench_loop_delay,6
+pnc_eco,bench_steady_end_ns,3117.2
+pnc_eco,bench_steady_start_ns,479
+pnc_eco,bench_symbols_per_cycle,16
+pnc_eco,bench_workload_steps,2969
+pnc_eco,cell_area_um2,5869.72
+pnc_eco,core_area_um2,13060.6
+pnc_eco,die_area_um2,13566
+pnc_eco,excepted_endpoints,1483
+pnc_eco,exceptions,14
+pnc_eco,hold_slack_ns,0.007496
+pnc_eco,max_delays_ns,15.8889
+pnc_eco,period_ns,0.888889
+pnc_eco,power_mw,71.8833
+pnc_eco,setup_slack_ns,0.035984
+pnc_eco,synth_cells,35840
+pnc_eco,timed_endpoints,25466
+pnc_eco,wire_length_um,206622

@@ -3,7 +3,12 @@
 include = "signoff/pnc.limits.toml"
 name = "pnc_eco"
 design = "eco/design.json"
-patience = 3
+
+# The resynthesis of the patched RTL builds the derotators' products in
+# other forms than 1.0's netlist, and the equivalence check needs about
+# 48 minutes to prove those registers (171 of them were left undecided at
+# three times the default time-outs)
+patience = 12
 
 [files]
 synth = "build/eco/synth/pnc.v"
