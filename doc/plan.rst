@@ -926,7 +926,8 @@ logic, a decode of about 20 cells and three gates at the read data), and
 about 35 in the core (four flops, the comparator of about 16 cells, three
 reset gates, the squelch gate and four keep gates), with a few buffers on
 the long nets. The sign-off goals allow twice that, no start cell moved,
-and about 300 nets routed again.
+and 300 nets routed again. Run r09 added 64 cells (six flops, 48 gates and
+ten buffers at the ends of the long scan hops) and routed 134 nets again.
 
 Every start cell (1.0's instances other than fillers, the memories
 included) keeps its place, orientation and size: the stage locks the routed

@@ -101,3 +101,14 @@ paths, the diagnosis and the fix.
      - 1 edge (global route)
      - 0
      - 7,688
+   * - `r09 <r09_squelch_eco.rst>`_
+     - 4ce2507
+     - release 1.1: ECO stage on 1.0's layout, whole sign-off (equiv
+       undecided at patience 3, passed alone at 12)
+     - 39,684
+     - +36.0
+     - 0
+     - +7.5 (FF)
+     - \-
+     - 0
+     - 7,696
