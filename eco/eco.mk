@@ -79,8 +79,12 @@ eco-gds: $(ECO_FINAL)
 eco-views: $(ECO_FINAL)
 	$(MAKE) --no-print-directory views $(ECO_LEVEL)
 
-eco-picture: $(ECO_FINAL)
-	$(MAKE) --no-print-directory picture $(ECO_LEVEL)
+# The ECO's layout with its new cells marked
+eco-picture: $(ECO_FLOW_DIR)/pnc_eco.png
+
+$(ECO_FLOW_DIR)/pnc_eco.png: $(ECO_FINAL) eco/picture.py
+	klayout -zz -r eco/picture.py -rd def_file=$(ECO_FLOW_DIR)/final.def \
+	  -rd lef_dir=$(PLATFORM_DIR)/lef -rd png=$@ > $(ECO_FLOW_DIR)/logs/picture.log 2>&1
 
 eco-checks: $(ECO_SRC)/done eco-gds $(BASE_FLOW_DIR)/3_scan_swap.def
 	$(MAKE) --no-print-directory checks $(ECO_LEVEL)
