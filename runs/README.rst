@@ -112,3 +112,14 @@ paths, the diagnosis and the fix.
      - \-
      - 0
      - 7,696
+   * - `r10 <r10_release_1_1.rst>`_
+     - 4a05dcf
+     - clean checkout: make signoff, SIGNOFF PASS at both levels (1.0: 30
+       checks, 1.1: 31), own checks 12 and 12
+     - 39,684
+     - +36.0
+     - 0
+     - +7.5 (FF)
+     - \-
+     - 0
+     - 7,696
