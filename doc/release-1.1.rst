@@ -82,8 +82,8 @@ Checks that passed
   utilization, SLVT, loop delay, clock tree, aspect, LEF, Liberty and
   eight-copy checks on the ECO's layout and views.
 - CI (``.ci/run``) passed on a fresh clone of commit aa0e796, 10 steps.
-- The release run of the ECO's configuration on the same clean checkout is
-  run r11.
+- Run r11, ``signoff run signoff/pnc_eco.toml --release`` on the same
+  clean checkout: ``SIGNOFF PASS``, 31 checks, nothing open.
 
 The commits after 4a05dcf change documents, run records and the rule that
 draws the ECO's picture; none changes a file that the built files come

@@ -123,3 +123,13 @@ paths, the diagnosis and the fix.
      - \-
      - 0
      - 7,696
+   * - `r11 <r11_release_1_1_run.rst>`_
+     - 4a05dcf
+     - release run of release 1.1 on the r10 checkout, SIGNOFF PASS
+     - 39,684
+     - +36.0
+     - 0
+     - +7.5 (FF)
+     - \-
+     - 0
+     - 7,696
