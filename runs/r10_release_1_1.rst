@@ -67,8 +67,8 @@ the same as those of the working build of r09.
 CI
 ==
 
-``.ci/run`` on a fresh clone of commit aa0e796, with an empty HOME,
-passed in 416 s: 10 steps, among them the patched model's tests, the
+``.ci/run`` on fresh clones with an empty HOME passed on commit aa0e796
+(416 s) and on the release commit 20d0a95 (446 s): 10 steps, among them the patched model's tests, the
 ECO configuration's lock, design, bench, mutants and coverage, and its
 early sign-off on the synthesized patched netlist.
 
