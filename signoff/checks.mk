@@ -63,6 +63,22 @@ check-clock-tree: $(CHECK_DEF)
 check-aspect: $(CHECK_DEF)
 	$(call layout_check,aspect,CHECK_DEF=$(CHECK_DEF))
 
+# Release 1.2's own checks, which the lists of 1.0 and 1.1 leave out: the
+# hand-off's clock and interface timing against a base release's Liberty
+# views. The views are read as they stand and not made first, because a
+# views folder given on the command line would pair this make's view rules
+# with another release's layout.
+HANDOFF_BASE ?= handoff/1.1
+
+.PHONY: check-handoff-liberty
+
+check-handoff-liberty: signoff/checks/handoff_liberty.py
+	@mkdir -p $(CHECK_DIR)
+	@echo "== handoff_liberty"
+	@python3 $< $(VIEWS_DIR) --base $(HANDOFF_BASE) --design $(DESIGN) > $(CHECK_DIR)/handoff_liberty.log 2>&1; \
+	  status=$$?; cat $(CHECK_DIR)/handoff_liberty.log; \
+	  test $$status -eq 0 && grep -q '^CHECK handoff_liberty: PASS' $(CHECK_DIR)/handoff_liberty.log
+
 # Constraints, memories and supplies of a placed database. The stage is
 # the one after the chains are stitched, because the equivalence check
 # refuses a netlist with open scan inputs.
