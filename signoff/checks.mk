@@ -63,14 +63,17 @@ check-clock-tree: $(CHECK_DEF)
 check-aspect: $(CHECK_DEF)
 	$(call layout_check,aspect,CHECK_DEF=$(CHECK_DEF))
 
-# Release 1.2's own checks, which the lists of 1.0 and 1.1 leave out: the
-# hand-off's clock and interface timing against a base release's Liberty
-# views. The views are read as they stand and not made first, because a
-# views folder given on the command line would pair this make's view rules
-# with another release's layout.
+# Release 1.2's own checks, which the lists of 1.0 and 1.1 leave out: each
+# unit's cells inside its region, and the hand-off's clock and interface
+# timing against a base release's Liberty views. The views are read as they
+# stand and not made first, because a views folder given on the command line
+# would pair this make's view rules with another release's layout.
 HANDOFF_BASE ?= handoff/1.1
 
-.PHONY: check-handoff-liberty
+.PHONY: check-regions check-handoff-liberty
+
+check-regions: $(CHECK_DEF) relayout/units.tcl relayout/regions.tcl
+	$(call layout_check,regions,CHECK_DEF=$(CHECK_DEF))
 
 check-handoff-liberty: signoff/checks/handoff_liberty.py
 	@mkdir -p $(CHECK_DIR)
