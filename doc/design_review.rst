@@ -332,3 +332,64 @@ read-back and ID, equality with 1.0 at squelch 0, the crossing of the new
 transfer bit, the new path's timing at SS, and the cell estimate. Not
 examined by that reader: the constraint files, the 1.0 netlist and routed
 database, hold at FF on the new paths, IR drop and the views.
+
+Mutants that survive
+====================
+
+The mutants check of sign-off leaves two survivors at releases 1.0 and 1.1,
+both on the reset branch of the delay line's pointer register
+(``rtl/pnc_delay_line.sv`` line 43, ``if (rst) begin``). Neither can be seen
+at the ports in a two-state simulation, which is what sign-off's bench runs
+are, so no bench can catch them. The first shows in a four-state simulation
+from power-up, and the project's four-state reset simulation catches it.
+The numbers are those of each release's ``mutants.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 26 42
+
+   * - Mutant
+     - Change
+     - Effect in the delay line
+     - Answer
+   * - 3 (1.0 and 1.1)
+     - ``u_slice[3].u_delay.wp`` sees the core reset as 0, so the write
+       pointer is not reset.
+     - wp keeps counting through the reset instead of restarting at 0, so
+       after the reset the slice writes and reads other addresses than
+       the specification's wp(s) = s mod 128.
+     - Not observable in two states. A read is at wp - D, D words behind
+       the write of the same step, so the symbol taken at step n still
+       leaves at step n + D + 6 whatever value wp started from. What
+       changes is which word from before the reset lies D behind the
+       pointer, and the written-word count wc, which the mutant leaves
+       alone, marks any read of such a word as invalid, so it leaves as
+       zero in both designs. In four states wp never becomes known after
+       power-up, the write address stays unknown and ``sym_out`` goes
+       unknown at the first valid word. The four-state reset simulation
+       (``make check-four-state`` on the changed copy) fails on it at both
+       releases with ``unknown output, sym_out xxxx...`` from 90.8 ns, and
+       passes on both releases' RTL. Sign-off's mutant runs are two-state,
+       so the mutant stays a survivor there.
+   * - 27 at 1.1, 26 at 1.0
+     - ``u_slice[2].u_delay.held_read_addr`` sees the core reset as 0, so
+       the held read address is not cleared.
+     - In the cycles between the reset and the first step the macro reads
+       the word at wp - D instead of word 0.
+     - Not observable, not even in four states. The read register R takes
+       that word at the first step together with the valid bit that the
+       reset has cleared, so the word leaves the slice as zero. From the
+       first step on, the held address is loaded at each step as in the
+       true design. The four-state reset simulation passes with it.
+
+We made each change by hand in a copy of the delay line module, where it
+acts on all four slices, and also ran it in a comparison of two copies of
+the block, the true RTL and the changed one. Both were driven alike with
+random symbols and gaps, delays from 16 to 127 applied between resets, ring
+resets, and about 14,000 core resets per run, each asserted and released at
+a random point of the cycle and lasting from a fraction of a cycle to 200
+cycles. The copies started from different random states, and all ports
+were compared in each cycle. Three runs of about 6.6 million cycles for
+each mutant and release, one of them with ``test_mode`` high, gave no
+difference. The same run with wc left unreset differed from the first reset
+on, so the comparison does see a change in the written-word check.
