@@ -163,3 +163,4 @@ clean:
 include signoff/checks.mk
 include flow/views.mk
 include eco/eco.mk
+include relayout/relayout.mk
