@@ -21,7 +21,7 @@ ECO_LEVEL = ECO_SUBMAKE=1 FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) VI
 
 ifeq ($(ECO_SUBMAKE),)
 
-.PHONY: eco eco-src eco-synth eco-stage eco-gds eco-views eco-picture eco-checks eco-signoff
+.PHONY: eco eco-src eco-synth eco-equiv eco-stage eco-gds eco-views eco-picture eco-checks eco-signoff
 
 # Patched copy of the RTL, model, testbench and cases
 # Release 1.0's files stay as they are; the patches apply to a copy, and the
@@ -46,6 +46,13 @@ $(ECO_SRC)/done: $(ECO_DIR)/src.sha256
 # The patched RTL, synthesized only to prove the ECO's netlist equal to it
 eco-synth: $(ECO_SRC)/done
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)"
+
+# The ECO's final netlist against the patched RTL, guided by the patched
+# RTL's own synthesis. Release 1.0's stages, from which most of the layout
+# comes, left the ring's read registers undecided.
+eco-equiv: eco-synth
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FLOW_DIR)/13_final.v EQUIV_RTL="$(ECO_RTL)" \
+	  EQUIV_HINTS=$(ECO_SYNTH_DIR)/stages EQUIV_OUT=$(BUILD)/equiv_eco
 
 # The ECO stage on release 1.0's final database. Its outputs also take the
 # names of a final stage, so that views, pictures and checks run on it
