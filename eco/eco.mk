@@ -49,7 +49,8 @@ eco-synth: $(ECO_SRC)/done
 
 # The ECO's final netlist against the patched RTL, guided by the patched
 # RTL's own synthesis. Release 1.0's stages, from which most of the layout
-# comes, left the ring's read registers undecided.
+# comes, start from 1.0's RTL and guide nothing; with them alone 32 compare
+# points were still undecided after 33 minutes.
 eco-equiv: eco-synth
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FLOW_DIR)/13_final.v EQUIV_RTL="$(ECO_RTL)" \
 	  EQUIV_HINTS=$(ECO_SYNTH_DIR)/stages EQUIV_OUT=$(BUILD)/equiv_eco
