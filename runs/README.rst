@@ -133,3 +133,14 @@ paths, the diagnosis and the fix.
      - \-
      - 0
      - 7,696
+   * - `r12 <r12_equivalence.rst>`_
+     - 762eba6
+     - equivalence of the final netlists with their RTL, proved in full
+       for 1.0 and 1.1
+     - 39,620 / 39,684
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
