@@ -840,11 +840,7 @@ dict for {inst place} $places {
   }
 }
 
-# Results
-global_connect
-write_db $flow_dir/eco.odb
-write_def $flow_dir/final.def
-write_verilog $flow_dir/final.v
+# Report
 
 set added_masters [dict create]
 foreach inst $added {
@@ -882,3 +878,16 @@ foreach channel [list stdout $report] {
   puts $channel "Run time: [expr {[clock seconds] - $started}] s"
 }
 close $report
+
+# A change that misses timing or a limit, or leaves a routing or antenna
+# violation, stops the stage with its report written and no database, so
+# that make stops as at every other stage
+if {!$met || $violations || $antenna_violations} {
+  stop "not met: timing or limits [expr {$met ? "met" : "missed"}], $violations router and $antenna_violations antenna violations; see $reports/eco.txt"
+}
+
+# Results
+global_connect
+write_db $flow_dir/eco.odb
+write_def $flow_dir/final.def
+write_verilog $flow_dir/final.v

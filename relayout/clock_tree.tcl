@@ -172,11 +172,13 @@ dict for {region pins} $gates {
   }
 }
 
+set quarter_buffers {}
 set quarters [split_by_place [lmap buffer $branches { $buffer findITerm A }] \
   [expr {int(ceil([llength $branches] / double($trunk_quarters)))}]]
 set index 0
 foreach group $quarters {
-  set buffer [place_buffer clock_quarter_$index $trunk_buffer {*}[mean_place $group]]
+  set buffer [place_buffer clock_quarter_$index $quarter_buffer {*}[mean_place $group]]
+  lappend quarter_buffers $buffer
   [$buffer findITerm A] connect $trunk
   set net [new_net clock_quarter_net_$index]
   [$buffer findITerm Y] connect $net
@@ -188,6 +190,21 @@ foreach group $quarters {
   incr index
 }
 route_on_layers [get_nets clock_trunk] $trunk_layers
+
+# The hub's tree drives the clock pin as it drove release 1.1's, whose
+# root stood deep in the core. The root buffer therefore moves down the
+# trunk until the pin's load is 1.1's. Ideal clock nets get no wire
+# estimate, so the clock is propagated first.
+set_propagated_clock [get_clocks clk]
+estimate_parasitics -placement
+set root_y [microns [lindex [$root getLocation] 1]]
+while {[get_property [get_nets [$port_net getName]] capacitance] < $clock_pin_load && $root_y > $middle_y} {
+  set root_y [expr {$root_y - 1.0}]
+  $root setLocation [expr {round($pin_x * $dbu)}] [expr {round($root_y * $dbu)}]
+  estimate_parasitics -placement
+}
+puts [format "Root buffer at (%.1f, %.1f), the pin's load %.2f fF" $pin_x $root_y \
+  [get_property [get_nets [$port_net getName]] capacitance]]
 
 # Leaves
 # The tree builder builds from each gate and stand-in down to the
@@ -205,10 +222,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 
-# Late arrival of the rising core clock at a pin
-proc late_arrival {pin} {
+# Late arrival of a clock's rising edge at a pin
+proc late_arrival {pin {clock clk}} {
   with_output_to_variable text { report_arrival -digits 3 [get_pins $pin] }
-  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+  if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
     return ""
   }
   return $late
@@ -278,6 +295,53 @@ proc report_drivers {title} {
   return $arrivals
 }
 
+# Ring clock
+# Release 1.1's ring tree had its root about 40 um from the pin. The
+# builder's root moves away from the pin until the pin's load is 1.1's,
+# and delay cells at its input bring the ring registers' mean arrival to
+# 1.1's, so that the hub's ring timing holds.
+set ring_root ""
+foreach iterm [$ring_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    set ring_root [$iterm getInst]
+  }
+}
+$ring_root swapMaster [$db findMaster $ring_root_buffer]
+set ring_pin [$block findBTerm ring_clk]
+set ring_box [$ring_pin getBBox]
+set ring_pin_x [microns [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}]]
+lassign [lmap value [$ring_root getLocation] { microns $value }] ring_x ring_y
+set ring_y [expr {min($ring_y, [microns [$core yMax]] - 4)}]
+set ring_x $ring_pin_x
+estimate_parasitics -placement
+while {[get_property [get_nets [$ring_net getName]] capacitance] < $ring_pin_load && $ring_y > $middle_y} {
+  set ring_y [expr {$ring_y - 1.0}]
+  $ring_root setLocation [expr {round($ring_x * $dbu)}] [expr {round($ring_y * $dbu)}]
+  estimate_parasitics -placement
+}
+proc ring_mean {root} {
+  set times {}
+  foreach iterm [registers_behind $root] {
+    set at [late_arrival [pin_name $iterm] ring_clk]
+    if {$at ne ""} {
+      lappend times $at
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set ring_delays 0
+unset_dont_use $root_delay_cell
+while {$ring_insertion_target - [ring_mean $ring_root] > [dict get $pad_delays $root_delay_cell] / 2} {
+  insert_buffer -buffer_cell $root_delay_cell -load_pins [get_pins "[$ring_root getName]/A"] \
+    -location [list $ring_pin_x [expr {[microns [$core yMax]] - 2}]] -buffer_name ring_clock_delay_$ring_delays \
+    -net_name ring_clock_delay_net_$ring_delays
+  estimate_parasitics -placement
+  incr ring_delays
+}
+set_dont_use $root_delay_cell
+puts [format "Ring root at (%.1f, %.1f), the pin's load %.2f fF, %d delay cells, registers' mean %.1f ps" \
+  $ring_x $ring_y [get_property [get_nets ring_clk] capacitance] $ring_delays [ring_mean $ring_root]]
+
 # One leaf level behind every gate
 # The tree builder puts a root buffer behind each gate and stand-in. Where
 # that buffer drives leaf buffers, it is removed and the gate drives them
@@ -319,112 +383,76 @@ dict for {name values} $arrivals {
 }
 
 # Memories on the register tree
-# They are hung on the tree before it is balanced, since they load the
-# nets that they hang on.
-# Each memory gets a buffer of its own at its clock pins, which load 25 fF
-# each. Every ungated tree net near it is tried as the buffer's input, and
-# the one that clocks the memory closest to memory_clock_lead before the
-# registers' mean is kept, so that the memory's inputs meet their hold
-# without long buffer chains.
-set reach [expr {$memory_clock_reach * $dbu}]
-set target [expr {[mean_clock_arrival clk] - $memory_clock_lead}]
+# The memories are clocked about memory_clock_lead before the registers,
+# which meets most of their inputs' hold. A memory trunk buffer beside
+# the root takes the trunk with one short wire and drives one buffer at
+# each memory's pin edge, whose clock pins load 25 fF each.
 set memories {}
 foreach iterm $memory_clocks {
   dict lappend memories [$iterm getInst] $iterm
 }
-
-# Buffers between a net and the core clock port, or -1 behind a gate or
-# on another clock
-proc tree_depth {net} {
-  set depth 0
-  while {![llength [$net getBTerms]]} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return -1
-    }
-    set net [[$driver findITerm A] getNet]
-    incr depth
-  }
-  if {[[lindex [$net getBTerms] 0] getName] ne "clk"} {
-    return -1
-  }
-  return $depth
-}
-
+lassign [lmap value [$root getLocation] { microns $value }] root_x root_y
+set memory_trunk [place_buffer clock_memory_trunk $branch_buffer [expr {$root_x + 3}] $root_y]
+[$memory_trunk findITerm A] connect $trunk
+set memory_net [new_net clock_memory_trunk_net]
+[$memory_trunk findITerm Y] connect $memory_net
 set index 0
 dict for {memory pins} $memories {
-  set box [[lindex $pins 0] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-  # Ungated tree nets that pass near the pins
-  set candidates {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [tree_depth $net] < 1} continue
-    foreach iterm [$net getITerms] {
-      set inst_box [[$iterm getInst] getBBox]
-      if {abs([$inst_box xMin] - $pin_x) + abs([$inst_box yMin] - $pin_y) <= $reach} {
-        lappend candidates $net
-        break
-      }
-    }
-  }
-  if {![llength $candidates]} {
-    error "no clock tree net within reach of [$memory getName]"
-  }
-
-  # The buffer stands outside the memory's pin edge
-  set buffer [odb::dbInst_create $block [$db findMaster $memory_clock_buffer] memory_clock_$index]
-  set memory_box [$memory getBBox]
-  if {$pin_x - [$memory_box xMin] < [$memory_box xMax] - $pin_x} {
-    set buffer_x [expr {[$memory_box xMin] - [[$buffer getMaster] getWidth] - $dbu}]
+  lassign [pin_place [lindex $pins 0]] x y
+  set box [$memory getBBox]
+  if {$x - [microns [$box xMin]] < [microns [$box xMax]] - $x} {
+    set buffer_x [expr {[microns [$box xMin]] - [microns [[$db findMaster $memory_clock_buffer] getWidth]] - 1}]
   } else {
-    set buffer_x [expr {[$memory_box xMax] + $dbu}]
+    set buffer_x [expr {[microns [$box xMax]] + 1}]
   }
-  $buffer setLocation $buffer_x [expr {$pin_y - $dbu}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block memory_clock_net_$index]
-  $net setSigType CLOCK
+  set buffer [place_buffer memory_clock_$index $memory_clock_buffer $buffer_x [expr {$y - 1}]]
+  [$buffer findITerm A] connect $memory_net
+  set net [new_net memory_clock_net_$index]
   [$buffer findITerm Y] connect $net
   foreach iterm $pins {
     $iterm connect $net
   }
-
-  # Each candidate in turn, timed at the memory's pin
-  set input [$buffer findITerm A]
-  set first_pin "[$memory getName]/[[[lindex $pins 0] getMTerm] getName]"
-  set best ""
-  foreach candidate $candidates {
-    $input connect $candidate
-    estimate_parasitics -placement
-    set arrival [late_arrival $first_pin]
-    set gap [expr {abs($arrival - $target)}]
-    if {$best eq "" || $gap < [lindex $best 0]} {
-      set best [list $gap $candidate $arrival]
-    }
-    $input disconnect
-  }
-  $input connect [lindex $best 1]
-  puts [format "Memory clock: %s behind memory_clock_%d on %s, at %.1f ps for %.1f" \
-    [$memory getName] $index [[lindex $best 1] getName] [lindex $best 2] $target]
   incr index
 }
 estimate_parasitics -placement
 
+# A memory that comes earlier than the others by more than the smallest
+# delay cell gets the cell at its buffer's input
+set memory_times [dict create]
+foreach iterm $memory_clocks {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  dict set memory_times $name [late_arrival $name]
+}
+set memory_latest [tcl::mathfunc::max {*}[dict values $memory_times]]
+set smallest [lindex [lsort -real -stride 2 -index 1 $pad_delays] 1]
+set index 0
+dict for {memory pins} $memories {
+  set name "[$memory getName]/[[[lindex $pins 0] getMTerm] getName]"
+  if {$memory_latest - [dict get $memory_times $name] > $smallest} {
+    set buffer [$block findInst memory_clock_$index]
+    lassign [pin_place [$buffer findITerm A]] x y
+    unset_dont_use [lindex $pad_cells 0]
+    insert_buffer -buffer_cell [lindex $pad_cells 0] -load_pins [get_pins memory_clock_$index/A] \
+      -location [list $x $y] -buffer_name clock_memory_pad_$index -net_name clock_memory_pad_net_$index
+    set_dont_use [lindex $pad_cells 0]
+  }
+  incr index
+}
+estimate_parasitics -placement
+foreach iterm $memory_clocks {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  puts [format "Memory clock: %s at %.1f ps" $name [late_arrival $name]]
+}
+
 # Balance
 # Every gate and stand-in is tried at each of its sizes and with its leaf
 # buffers a size smaller or larger, all at once, which changes only the
-# registers behind it. The latest group at its fastest sizes sets the aim.
-# Each group then takes the sizes that keep its registers nearest the
-# aim, and a group that stays early by more than balance_tolerance gets a
-# delay cell at its input, one that is late loses its last one. The
-# delay cells' delays vary with the slew at each gate, so this is done in
-# rounds, each measured anew.
+# registers behind it. The latest group at its fastest sizes sets the
+# aim. Each group then takes the sizes that keep its registers nearest
+# the aim, the smaller ones where they come as near, to save power, and
+# where that is not near enough a delay cell more at its input or one
+# fewer. The delay cells' delays vary with the slew at each gate, so this
+# is done in rounds, each measured anew, and the last one sets sizes alone.
 proc input_pin {inst} {
   return "[$inst getName]/[expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]"
 }
@@ -458,7 +486,7 @@ proc leaf_size {buffer offset} {
 proc try_sizes {} {
   set tried [dict create]
   for {set step 0} {$step < [llength $::gate_sizes]} {incr step} {
-    foreach offset {-1 0 1} {
+    foreach offset $::leaf_offsets {
       foreach inst [leaf_drivers] {
         $inst swapMaster [$::db findMaster [size_of $inst $step]]
         foreach buffer [leaves_of $inst] {
@@ -475,6 +503,7 @@ proc try_sizes {} {
 }
 set pad_index 0
 set pads [dict create]
+set pad_masters [dict create]
 proc add_pad {inst cell} {
   set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
   lassign [$iterm getAvgXY] found x y
@@ -482,43 +511,88 @@ proc add_pad {inst cell} {
     -location [list [microns $x] [microns $y]] -buffer_name clock_pad_$::pad_index -net_name clock_pad_net_$::pad_index]
   incr ::pad_index
   dict lappend ::pads [$inst getName] [get_name $pad]
+  dict set ::pad_masters [get_name $pad] $cell
 }
 
 unset_dont_use $pad_cells
 set tried [try_sizes]
-set aim [tcl::mathfunc::max {*}[lmap {name choices} $tried { tcl::mathfunc::min {*}[lmap choice $choices { lindex $choice 2 }] }]]
-set aim [expr {$aim + $aim_margin}]
+# The aim is the earliest time that every group can come within
+# balance_tolerance of, with its sizes and at most two delay cells from
+# the table, or else the time that they can come nearest to all at once
+set offsets {0.0}
+foreach {first first_delay} $pad_delays {
+  lappend offsets $first_delay
+  foreach {second second_delay} $pad_delays {
+    lappend offsets [expr {$first_delay + $second_delay}]
+  }
+}
+set reachable [dict create]
+dict for {name choices} $tried {
+  dict set reachable $name [lsort -real [concat {*}[lmap choice $choices {
+    lmap offset $offsets { expr {[lindex $choice 2] + $offset} }
+  }]]]
+}
+set latest [tcl::mathfunc::max {*}[lmap {name choices} $tried { tcl::mathfunc::min {*}[lmap choice $choices { lindex $choice 2 }] }]]
+set aim ""
+set best ""
+for {set candidate [expr {$latest - 10.0}]} {$candidate <= $latest + 10.0} {set candidate [expr {$candidate + 0.5}]} {
+  set worst 0.0
+  dict for {name times} $reachable {
+    set nearest [tcl::mathfunc::min {*}[lmap time $times { expr {abs($time - $candidate)} }]]
+    set worst [expr {max($worst, $nearest)}]
+  }
+  if {$best eq "" || $worst < [lindex $best 1] - 0.25} {
+    set best [list $candidate $worst]
+  }
+  if {$aim eq "" && $worst <= $balance_tolerance} {
+    set aim [list $candidate $worst]
+  }
+}
+if {$aim eq ""} {
+  set aim $best
+}
+puts [format "Aim %.1f ps, where every group can come within %.1f ps" {*}$aim]
+set aim [lindex $aim 0]
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   set changed 0
   dict for {name choices} $tried {
+    set inst [$block findInst $name]
+    set held [expr {[dict exists $pads $name] ? [dict get $pads $name] : {}}]
+
+    # Sizes alone, and in all rounds but the last one delay cell more or
+    # one fewer, priced by the table of the cells' delays
+    set moves [list {none 0.0}]
+    if {$round < $balance_rounds} {
+      foreach {cell delay} $pad_delays {
+        lappend moves [list $cell $delay]
+      }
+      if {[llength $held]} {
+        lappend moves [list remove [expr {-[dict get $pad_delays [lindex [dict get $pad_masters [lindex $held end]] 0]]}]]
+      }
+    }
     set best ""
     foreach choice $choices {
       lassign $choice step offset mean low high
-      set miss [expr {abs($mean - $aim) + 0.25 * ($high - $low)}]
-      if {$best eq "" || $miss < [lindex $best end]} {
-        set best [list $step $offset $mean $miss]
+      foreach move $moves {
+        lassign $move what delay
+        set miss [expr {abs($mean + $delay - $aim) + 0.25 * ($high - $low)}]
+        set cost [expr {$miss + $size_weight * ($step + $offset) + ($what eq "none" ? 0 : $pad_penalty)}]
+        if {$best eq "" || $cost < [lindex $best end]} {
+          set best [list $step $offset $what $cost]
+        }
       }
     }
-    lassign $best step offset time
-    set inst [$block findInst $name]
+    lassign $best step offset what
     $inst swapMaster [$db findMaster [size_of $inst $step]]
     foreach buffer [leaves_of $inst] {
       $buffer swapMaster [$db findMaster [leaf_size $buffer $offset]]
     }
-    if {$round == $balance_rounds} continue
-    set early [expr {$aim - $time}]
-    if {$early > $balance_tolerance} {
-      set cell [lindex $pad_cells 0]
-      foreach {candidate delay} $pad_delays {
-        if {$delay < $early + $balance_tolerance} {
-          set cell $candidate
-        }
-      }
-      add_pad $inst $cell
+    if {$what eq "remove"} {
+      remove_buffers [lindex $held end]
+      dict set pads $name [lrange $held 0 end-1]
       incr changed
-    } elseif {-$early > 2 * $balance_tolerance && [dict exists $pads $name] && [llength [dict get $pads $name]]} {
-      remove_buffers [lindex [dict get $pads $name] end]
-      dict set pads $name [lrange [dict get $pads $name] 0 end-1]
+    } elseif {$what ne "none"} {
+      add_pad $inst $what
       incr changed
     }
   }
@@ -532,8 +606,8 @@ estimate_parasitics -placement
 set count [llength [concat {*}[dict values $pads]]]
 set arrivals [report_drivers [format "Balanced at %.1f ps with %d delay cells" $aim $count]]
 dict for {name values} $arrivals {
-  if {abs([lindex $values 1] - $aim) > 4} {
-    puts [format "DEBUG %-50s %6.1f in %6.1f pads %s tried %s" $name [lindex $values 1] [lindex $values 0] [expr {[dict exists $pads $name] ? [dict get $pads $name] : ""}] [lmap c [dict get $tried $name] {format %.0f [lindex $c 2]}]]
+  if {abs([lindex $values 1] - $aim) > 4 || [lindex $values 2] < $aim - 6 || [lindex $values 3] > $aim + 6} {
+    puts [format "DEBUG %.1f-%.1f %-50s %6.1f in %6.1f pads %s tried %s" [lindex $values 2] [lindex $values 3] $name [lindex $values 1] [lindex $values 0] [expr {[dict exists $pads $name] ? [dict get $pads $name] : ""}] [lmap c [dict get $tried $name] {format %.0f/%.0f-%.0f [lindex $c 2] [lindex $c 3] [lindex $c 4]}]]
   }
 }
 

@@ -18,7 +18,7 @@ R12_LEVEL = ECO_SUBMAKE=1 FLOW_DIR=$(R12_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) VI
 
 ifeq ($(ECO_SUBMAKE),)
 
-.PHONY: r12 r12-final r12-place r12-route r12-gds r12-views r12-picture r12-checks r12-signoff
+.PHONY: r12 r12-final r12-reports r12-picture r12-place r12-route r12-gds r12-views r12-picture r12-checks r12-signoff
 
 R12_STAGE_DEPS := flow/settings.tcl relayout/settings.tcl relayout/units.tcl relayout/regions.tcl \
   tools/layout_options.tcl $(RELAYOUT_HOOKS) $(FUNC_SDC)
@@ -47,7 +47,7 @@ $(eval $(call r12_stage,9_global_route,flow/global_route.tcl,$(R12_FLOW_DIR)/8_t
 $(eval $(call r12_stage,10_detail_route,flow/detail_route.tcl,$(R12_FLOW_DIR)/9_global_route.odb,flow/report.tcl))
 $(eval $(call r12_stage,11_finish,flow/finish.tcl,$(R12_FLOW_DIR)/10_detail_route.odb))
 $(eval $(call r12_stage,12_eco,flow/eco.tcl,$(R12_FLOW_DIR)/11_finish.odb,flow/report.tcl $(SHIFT_SDC)))
-$(eval $(call r12_stage,13_final,flow/final.tcl,$(R12_FLOW_DIR)/12_eco.odb))
+$(eval $(call r12_stage,13_final,relayout/final.tcl,$(R12_FLOW_DIR)/12_eco.odb))
 
 # The netlist is release 1.1's synthesis, made first
 r12-place: eco-synth $(R12_FLOW_DIR)/6_detail_place.odb
@@ -63,6 +63,23 @@ r12-gds: r12-final
 
 r12-views: r12-final
 	$(MAKE) --no-print-directory views $(R12_LEVEL)
+
+# Hold cells by class and the clock trees, on the final layout
+r12-reports: r12-final
+	$(MAKE) --no-print-directory reports $(R12_LEVEL)
+
+# Pictures: the cells and memories and the power grid as for release 1.0,
+# and the cells coloured by release 1.2's units with the regions drawn
+R12_UNITS_PNG := $(R12_FLOW_DIR)/$(DESIGN)_units_12.png
+
+r12-picture: r12-final $(R12_UNITS_PNG)
+	$(MAKE) --no-print-directory picture $(R12_LEVEL)
+
+$(R12_UNITS_PNG): $(R12_FINAL) relayout/unit_map.tcl relayout/picture_units.py relayout/units.tcl relayout/regions.tcl
+	PICTURE_DEF=$(R12_FLOW_DIR)/final.def UNIT_MAP=$(R12_FLOW_DIR)/reports/unit_map_12.txt \
+	  $(PICTURE_TOOL) -no_splash -exit relayout/unit_map.tcl > $(R12_FLOW_DIR)/logs/unit_map_12.log 2>&1
+	klayout -zz -r relayout/picture_units.py -rd unit_map=$(R12_FLOW_DIR)/reports/unit_map_12.txt \
+	  -rd png=$@ >> $(R12_FLOW_DIR)/logs/unit_map_12.log 2>&1
 
 r12-checks: $(ECO_SRC)/done r12-gds
 	$(MAKE) --no-print-directory checks $(R12_LEVEL)

@@ -1,8 +1,10 @@
 # Timing repair behind the clock trees, setup at SS and hold at SS and FF
+# (release 1.2)
 
 source relayout/settings.tcl
 load_stage 7_clock_tree 1 both
 set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
 
 # Port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1
@@ -10,6 +12,21 @@ read_sdc $func_sdc
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# The output ports' buffers keep their drive, which the hub's timing of
+# the outputs counts on; hold repair would otherwise turn some into delay
+# cells on estimates that routing does not bear out. The marks stay for
+# the later stages' repairs and go in the final stage.
+set output_buffers {}
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT"} continue
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend output_buffers [$iterm getInst]
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
 
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
