@@ -392,7 +392,7 @@ foreach iterm $memory_clocks {
   dict lappend memories [$iterm getInst] $iterm
 }
 lassign [lmap value [$root getLocation] { microns $value }] root_x root_y
-set memory_trunk [place_buffer clock_memory_trunk $branch_buffer [expr {$root_x + 3}] $root_y]
+set memory_trunk [place_buffer clock_memory_trunk $memory_trunk_buffer [expr {$root_x + 3}] $root_y]
 [$memory_trunk findITerm A] connect $trunk
 set memory_net [new_net clock_memory_trunk_net]
 [$memory_trunk findITerm Y] connect $memory_net

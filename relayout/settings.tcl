@@ -39,7 +39,9 @@ set trunk_quarters 2
 set root_delay_cell BUFx2_ASAP7_75t_L
 set insertion_target 221.1
 
-# Each memory's clock buffer, which drives the wire to the memory
+# The memories' trunk buffer, and each memory's clock buffer, which drives
+# the wire to the memory
+set memory_trunk_buffer BUFx16f_ASAP7_75t_L
 set memory_clock_buffer BUFx24_ASAP7_75t_L
 
 # Loads of the clock pins in release 1.1's slow Liberty view, 9.55 fF on

@@ -1,5 +1,5 @@
-# Timing repair behind the clock trees, setup at SS and hold at SS and FF
-# (release 1.2)
+# Timing repair behind the clock trees of release 1.2, setup at SS and
+# hold at SS and FF
 
 source relayout/settings.tcl
 load_stage 7_clock_tree 1 both
@@ -29,6 +29,15 @@ foreach port [$block getBTerms] {
 }
 
 repair_timing -setup -setup_margin $setup_margin
+
+# Hold
+# An input's minimum delay of 0 counts from the registers' mean early
+# arrival, while its port register captures on its own late one, so every
+# input misses hold by the clock's early-to-late spread and the hold time.
+# The worst such paths are kept from before any repair.
+set reports $flow_dir/reports
+report_checks -path_delay min -from [all_inputs] -group_path_count 5 -fields {slew cap} -digits 1 \
+  > $reports/8_input_hold_before.rpt
 repair_hold
 
 # Scan shift paths get their hold from the shift constraints, whose case
