@@ -23,7 +23,7 @@ TIMED = /usr/bin/time -f "%e s wall, %M kB" -a -o
   global_route detail_route finish eco final gds picture clean FORCE
 .DELETE_ON_ERROR:
 
-all: gds eco-gds
+all: gds eco-gds r12-gds
 
 include tools/tools.mk
 include tools/units.mk
@@ -145,16 +145,19 @@ $(FLOW_DIR)/reports/clock_trees.txt: $(FLOW_DIR)/13_final.odb flow/clock_report.
 
 FORCE:
 
-# Sign-off of both levels, release 1.0 and its ECO release 1.1: every result
-# from the committed files, then for each level the sign-off command and the
-# project's own checks. Each runs even if one before it fails.
+# Sign-off of the three releases, 1.0, its ECO release 1.1 and the new
+# layout release 1.2: every result from the committed files, then for each
+# release the sign-off command and the project's own checks. Each runs even
+# if one before it fails.
 .PHONY: signoff
-signoff: gds views eco
+signoff: gds views eco r12
 	status=0; \
 	signoff run signoff/pnc.toml --out $(BUILD)/signoff/pnc || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run signoff/pnc_eco.toml --out $(BUILD)/signoff/pnc_eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run signoff/pnc_12.toml --out $(BUILD)/signoff/pnc_12 || status=1; \
+	$(MAKE) --no-print-directory r12-checks || status=1; \
 	exit $$status
 
 clean:

@@ -949,3 +949,240 @@ the keep tree and the leaf NOR into ``sym_out``: about 0.5 ns against the
 read-data gates sit in the 5 ns ring domain. ``xfer_squelch`` to
 ``cfg_squelch`` is a crossing like every other transfer bit, inside the same
 qualified scheme and bound.
+
+Release 1.2: power recovery, a new layout of release 1.1
+=========================================================
+
+Release 1.2 is a new implementation, from synthesis to GDS, of release
+1.1's RTL, with the floorplan as the Floorplan section draws it and a clock
+tree of the flow's own. The function, the registers and the testbench are
+1.1's. It is a drop-in replacement for 1.1: the hub swaps the views of a
+placed 1.1 block for those of 1.2 without moving a pin or rebalancing its
+clock tree. The layout runs from 1.1's synthesized netlist, with the same
+synthesis settings, in its own folder (``build/r12``) with its own
+settings and stage scripts (``relayout/``), so 1.0 and 1.1 rebuild
+unchanged.
+
+Outline
+-------
+
+The die and core are 1.1's, taken as fixed numbers: 1,788 sites by 501
+rows, a 1.08 um margin, 98.712 x 137.43 um. The netlist is not used to
+size them, so the pins and the outline stay where the hub placed them. The
+scan-mapped cells take 5,478.6 um2 and the macros 1,825.8 um2, so the
+starting utilization is (5,478.6 + 1,825.8) / 13,060.6 = 55.9%. Macro
+places, keep-outs and pins are 1.0's.
+
+Units and membership
+--------------------
+
+A cell belongs to the unit whose name it carries. Three groups of
+registers follow their data instead of their name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Unit
+     - Reason
+   * - ``u_input.u_tone`` (the final sum S2)
+     - tone path
+     - it feeds the tone filter only
+   * - ``u_ctrl.cfg_coef``
+     - tone filter
+     - the filter's products read it
+   * - ``u_ctrl.cfg_gain_k*``, ``cfg_lock_threshold``, ``cfg_lock_length``
+     - PLL
+     - the loop filter and lock detector read them
+   * - ``u_ctrl.cfg_frac_delay``
+     - interpolator
+     - the interpolator reads it
+   * - ``u_ctrl.cfg_decimation``, ``cfg_post``, ``cfg_trigger_on_loss``
+     - history recorder
+     - the recorder reads them
+   * - ``u_ctrl.cfg_delay``
+     - input strip
+     - the four delay-line controls, which sit in the strip, read it
+   * - ``u_slice[j].u_delay.read_data``, ``read_valid``, ``word_valid`` and
+       their clock gate
+     - slice j
+     - the read data goes to the slice's derotators
+
+The rest of each delay line (its pointers and the memory's address and
+enable logic) is the delay-line control ``delay_j``; it faces the memory's
+pins from the strip, as in 1.0. ``u_ctrl.cfg_squelch`` is read by all four
+slices and stays with the control. A gate without a unit name takes the
+unit of most of its neighbours on nets of up to 16 pins, wave by wave from
+the registers, as the unit picture of 1.0 does; clock tree cells belong to
+no unit. ``relayout/units.tcl`` holds this rule, and the floorplan and the
+region check both use it.
+
+Regions
+-------
+
+Each region is sized from release 1.1's placed cells by unit (the unit
+map on 1.1's final layout, with its scan flops, port and hold buffers and
+repair cells) at about 63% local density. The strip's width is set by the
+delay column, so it is sparser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Box (um)
+     - 1.1's cells (um2)
+     - Box area (um2)
+     - Density
+   * - strip
+     - input, delay_0 to delay_3
+     - 1.08, 1.08 to 8.27, 136.35
+     - 339
+     - 972.6
+     - 35%
+   * - tone
+     - final sum, tone filter, PLL, interpolator
+     - 20.632, 15.00 to 66.30, 93.70
+     - 2,219
+     - 3,594.1
+     - 62%
+   * - slice_0 to slice_3
+     - one slice each
+     - x 66.30 to 97.632; y 1.08, 32.40, 63.70, 95.00, 126.30
+     - 632 to 638
+     - 981 to 1,013
+     - 63 to 65%
+   * - north
+     - history, ring node, control
+     - 47.00, 126.30 to 97.632, 136.35 and 47.00, 93.70 to 66.30, 126.30
+     - 584
+     - 1,138.0
+     - 51%
+
+The tone path sits in the middle of the core, west of the slices, with the
+PLL at its north end. The north region reaches down beside the history
+memory to the tone path's top, because the history recorder and the status
+readback take the PLL's state at every step. Each slice's band lies east of
+the tone path in lane order from the south, with its output registers along
+the east edge.
+
+The regions are fences for the global placement (inclusive regions with a
+group of each region's cells). They are taken off once it is done: the
+detailed placer keeps every cell that joins no group out of all regions,
+so the port, repair, hold and clock buffers that come later would be pushed
+into the few gaps between them (run r13). Legalizing moves a placed cell
+only a little, so the units stay inside. The region check
+(``make check-regions``) counts, for every unit, its cells whose centre
+lies in the unit's region, and fails below 90%.
+
+Clock tree
+----------
+
+``relayout/clock_tree.tcl`` builds ``clk`` in two parts, finding every
+sink by query:
+
+1. The trunk. The root buffer (BUFx16f) stands below the clock pin, and
+   drives the trunk down the middle of the core to two half buffers
+   (BUFx16f), one for each half of the core, each at the mean place of the
+   branch buffers that it drives.
+2. The branches. Each region's clock gates, and stand-in buffers that take
+   the place of a gate for the ungated registers (at most 48 registers to a
+   stand-in, grouped by place), are split by place into groups of at most
+   six, and each group gets a branch buffer (BUFx16f) at its mean place.
+3. The leaves. The tree builder builds from every gate and stand-in to its
+   registers. The root buffer that it puts behind each gate is removed, so
+   every register sits one leaf buffer behind its gate, and every clock gate
+   takes a size from ICGx1 to ICGx5.
+4. The balance. Every gate and stand-in is tried at each of its sizes and
+   with its leaf buffers a size smaller or larger, all at once, which changes
+   only the registers behind it. The aim is the earliest time that every
+   group can reach within 4 ps with its sizes and up to two delay cells
+   (BUFx2, HB1 to HB4), and each group takes the smallest sizes that bring it
+   nearest the aim, with a delay cell at its input where sizes alone do not.
+
+The trunk's nets route on M6 and M7. The memories hang on a memory trunk
+buffer beside the root, each behind its own BUFx24 at its pin edge, so that
+they are clocked about 50 ps ahead of the registers, as in 1.0. ``ring_clk``
+keeps its tree from the tree builder.
+
+The stages follow from the distances and the buffers' delays. A BUFx16f
+that drives up to six loads over 40 to 50 um takes about 35 ps at SS, and
+10 to 15 ps of wire come before it; a gate or a leaf that drives about 20
+pins within 15 um takes about 35 ps with 2 ps of wire. From the root to a
+register there are five cells (root, half, branch, gate, leaf), so the tree
+takes 5 x 35 + 35 = 210 ps at SS from the root's input. The registers
+farthest from the pin lie 180 um from it; five stages cover that with
+buffers 40 to 60 um apart, and a sixth would only add delay and power.
+
+The insertion at the pin is part of the hand-off. The hub balances its tree
+and its interface timing against the block's Liberty views, so the root
+stands where the clock pin's load equals 1.1's (9.55 fF at SS), which in
+1.1 came from a 60 um wire to a root at the core's centre. This wire is the
+common delay at the root, about 18 ps with the hub's driver. The ring
+clock's root is moved in the same way, to 1.1's 7.23 fF, and keeps 1.1's
+BUFx16f.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Logic power at TT on the workload (power less the memories' share)
+     - 24.7 mW
+     - at most 23.2 mW
+   * - Clock network power at TT
+     - 6.25 mW
+     - at most 5.0 mW
+   * - ``clk`` insertion, min and max, in the Liberty views at SS and FF
+     - 117.8 / 195.2 ps SS, 73.4 / 120.4 ps FF
+     - within 10 ps of 1.1's
+   * - Interface arcs in the Liberty views
+     - 1.1's views
+     - none worse than 1.1's by more than 5 ps
+   * - ``clk`` pin capacitance
+     - 9.55 fF SS
+     - within 1 fF of 1.1's
+   * - ``clk`` skew at SS, own measure (``make r12-reports``)
+     - 13.5 ps
+     - at most 15 ps
+   * - Setup slack at SS, both modes
+     - +36.0 ps
+     - at least +20 ps
+   * - Hold slack at FF
+     - +7.5 ps
+     - at least +6 ps (the hub's budget)
+   * - Static IR drop
+     - 1.05%
+     - at most 1.05%, the block's share in the integration notes
+   * - Cell area
+     - 5,870 um2
+     - not above 1.1's
+   * - Hold cells
+     - 1,634 (991 at input ports)
+     - fewer
+   * - Unit regions
+     - none
+     - at least 90% of each unit's cells inside its region
+   * - Every limit of 1.0, die area included; pins, pin order and outline
+     - met
+     - met, and unchanged from 1.1
+
+The sign-off configuration ``signoff/pnc_12.toml`` holds the figures that
+sign-off measures as goals (logic and clock power, IR drop, cell area,
+setup and hold); its frozen check keeps 1.1's ports, pins, pin order and
+outline. The own checks cover the rest: the regions, the Liberty views
+against 1.1's (``make check-handoff-liberty``), and the skew and hold cells
+in ``make r12-reports``.
+
+An input's minimum delay of 0 counts from the registers' mean early clock
+arrival, while its port register captures on its own late arrival. Every
+input therefore misses hold by the clock's early-to-late spread, about
+40 ps at SS, plus the uncertainty and the hold time, less the input path;
+``build/r12/flow/reports/8_input_hold_before.rpt`` keeps the worst such
+paths from before any repair. The port hold cells can only shrink through
+an earlier clock at the port registers, which the skew target leaves no
+room for, or through the cells chosen.

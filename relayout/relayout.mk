@@ -81,8 +81,11 @@ $(R12_UNITS_PNG): $(R12_FINAL) relayout/unit_map.tcl relayout/picture_units.py r
 	klayout -zz -r relayout/picture_units.py -rd unit_map=$(R12_FLOW_DIR)/reports/unit_map_12.txt \
 	  -rd png=$@ >> $(R12_FLOW_DIR)/logs/unit_map_12.log 2>&1
 
-r12-checks: $(ECO_SRC)/done r12-gds
-	$(MAKE) --no-print-directory checks $(R12_LEVEL)
+# Release 1.0's own checks on 1.2's layout and views, with the unit
+# regions and the hand-off against release 1.1's Liberty views
+r12-checks: $(ECO_SRC)/done r12-gds r12-views
+	$(MAKE) --no-print-directory checks $(R12_LEVEL) \
+	  OWN_CHECKS="$(OWN_CHECKS) check-regions check-handoff-liberty"
 
 # Everything that release 1.2's sign-off reads
 r12: eco-synth r12-gds r12-views
@@ -92,5 +95,15 @@ r12-signoff: r12
 	signoff run signoff/pnc_12.toml --out $(BUILD)/signoff/pnc_12 || status=1; \
 	$(MAKE) --no-print-directory r12-checks || status=1; \
 	exit $$status
+
+# CI of release 1.2: the early sign-off of its configuration on the
+# synthesized netlist, which is release 1.1's
+CI_STEPS += ci-r12-early
+.PHONY: ci-r12-early
+
+ci-r12-early: eco-synth
+	signoff run signoff/pnc_12.toml --early $(R12_SYNTH) --out $(SIGNOFF_OUT)/r12_early \
+	  > $(CI_DIR)/r12_early.out 2>&1; cat $(CI_DIR)/r12_early.out
+	$(call SIGNOFF_PARTIAL,$(CI_DIR)/r12_early.out)
 
 endif
