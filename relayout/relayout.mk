@@ -46,7 +46,7 @@ $(eval $(call r12_stage,8_tree_repair,relayout/tree_repair.tcl,$(R12_FLOW_DIR)/7
 $(eval $(call r12_stage,9_global_route,flow/global_route.tcl,$(R12_FLOW_DIR)/8_tree_repair.odb,flow/report.tcl $(SHIFT_SDC)))
 $(eval $(call r12_stage,10_detail_route,flow/detail_route.tcl,$(R12_FLOW_DIR)/9_global_route.odb,flow/report.tcl))
 $(eval $(call r12_stage,11_finish,flow/finish.tcl,$(R12_FLOW_DIR)/10_detail_route.odb))
-$(eval $(call r12_stage,12_eco,flow/eco.tcl,$(R12_FLOW_DIR)/11_finish.odb,flow/report.tcl $(SHIFT_SDC)))
+$(eval $(call r12_stage,12_eco,relayout/eco.tcl,$(R12_FLOW_DIR)/11_finish.odb,flow/report.tcl $(SHIFT_SDC)))
 $(eval $(call r12_stage,13_final,relayout/final.tcl,$(R12_FLOW_DIR)/12_eco.odb))
 
 # The netlist is release 1.1's synthesis, made first

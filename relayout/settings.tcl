@@ -65,6 +65,11 @@ if {[info commands route_on_layers] eq ""} {
   proc route_on_layers {nets layers} {}
 }
 
+# Hold cells taken out on the routed database must leave this much hold
+# slack (ps), and the last repair acts below the hub's budget at FF
+set hold_recovery_margin 14
+set hold_target 6
+
 # Trial settings of a run record's experiment, over the ones above
 if {[info exists ::env(RELAYOUT_TRIAL)]} {
   source $::env(RELAYOUT_TRIAL)
