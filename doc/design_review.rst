@@ -333,6 +333,158 @@ transfer bit, the new path's timing at SS, and the cell estimate. Not
 examined by that reader: the constraint files, the 1.0 netlist and routed
 database, hold at FF on the new paths, IR drop and the views.
 
+Release 1.2: power recovery by a new layout
+===========================================
+
+The plan's release 1.2 section was read by one reader who had no part in
+it. The reader got the requirements, the plan with that section and the
+released design (specification, integration notes, floorplan and
+clock-tree scripts, constraints, sign-off configurations and run records),
+looked for ways in which 1.2 would fail in operation, at limits and mode
+changes, or against its budgets and the hub, and ran nothing. The plan was
+fixed as the table says. The results come from r15 and r16, the first
+two whole sign-off runs of release 1.2 (``signoff/pnc_12.toml``), and from
+the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The hub balances each ``clk`` pin against 1.1's Liberty insertion. A
+       shorter tree swapped in without rebalancing fires every block
+       register early (at FF, ``sym_out`` hold into the demapper would lose
+       about 26 ps against a 6 ps margin). Frozen pins and outline catch
+       none of it.
+     - serious
+     - The insertion at the pin is part of the hand-off (the
+       specification, Release 1.2, Clock tree and Targets). The Liberty
+       ``clk`` insertion minimum and maximum stay within 10 ps of 1.1's at
+       SS and FF, no interface arc gets worse by more than 5 ps, and the
+       ``clk`` pin capacitance stays within 1 fF. The designed tree is
+       shorter, and a common delay at the root makes up the difference.
+       The root buffer stands where the pin's load equals 1.1's 9.55 fF,
+       and the 53 um wire from the pin to it is the common delay. The
+       ``ring_clk`` root is placed the same way for 7.23 fF.
+     - own check ``signoff/checks/handoff_liberty.py``
+       (``make check-handoff-liberty``). It fails on a hold value raised
+       6 ps, on ``clk`` insertion raised 11 ps, on ``clk`` capacitance
+       raised 1.1 fF and on a removed arc, and passes on 1.1's rebuilt
+       views against ``handoff/1.1``. On 1.2 (r16) the ``clk`` insertion
+       is within 10 ps and the pin capacitance within 1 fF in all four
+       views. The ``ring_clk`` insertion is within 5 ps of 1.1's at FF and
+       6.2 ps off at SS, more than the 5 ps that the check allows it.
+       Interface arcs are worse than 1.1's by more than 5 ps, so the check
+       fails, and this stays open (``README.rst``, Open items). The
+       regions put the port registers at their pins (output registers
+       along the east edge, input registers in the strip), so the port
+       paths are shorter than 1.1's and differ pin by pin (at 20 ps slews
+       and 5 fF, ``sym_out``'s clock to output at SS is 28 ps earlier on
+       average, and ``sym_in``'s hold requirement is 5 to 10 ps larger).
+       Matching every pin within 5 ps would take delay cells on about 500
+       ports, about 0.3 mW against a logic power margin of 0.04 mW.
+   * - G2
+     - The floorplan script would size the core from the new netlist, which
+       gives 1,789 sites and a die of 13,573 um2, above the locked 13,570,
+       and moves the east pins by 0.054 um.
+     - serious
+     - 1.2 takes 1.1's die and core as fixed numbers, 1,788 sites by 501
+       rows with 1.08 um margins (the specification, Release 1.2,
+       Outline; ``relayout/settings.tcl``), and reports the starting
+       utilization against them, 55.9%.
+     - the frozen check of ``pnc_12`` on 1.1's final DEF (ports, pins, pin
+       order and outline), 4 of 4 items passed in r15 and r16, and the
+       die-area limit, met at 13,566 um2
+   * - G3
+     - Regions by RTL hierarchy conflict with the data. ``u_ctrl``'s
+       configuration flops feed the tone path, and r07's third to fifth
+       worst setup paths ran from ``u_ctrl.cfg_coef`` into the filter's
+       products.
+     - serious
+     - Membership follows the data (the specification, Release 1.2, Units
+       and membership). Configuration registers go with the unit that
+       reads them, ``cfg_delay`` with the delay-line controls in the
+       strip, the final sum with the tone path, and each delay line's read
+       data with its slice. ``relayout/units.tcl`` holds the rule for both
+       the floorplan and the check.
+     - region check (``make check-regions``,
+       ``signoff/checks/regions.tcl``). It fails on 1.1's layout with 11
+       units short (the PLL at 0.2%, the tone filter at 68.8%). On 1.2
+       (r16) every unit has 94.3% or more inside its region (the history
+       recorder lowest), and the check passes.
+   * - G4
+     - Regions sized from the unit report's synthesized area would
+       overfill.
+     - serious
+     - Regions are sized from 1.1's placed cells by unit at about 63%
+       local density, the strip at 35% and the north region at 51% (the
+       specification, Release 1.2, Regions).
+     - region check, which prints each region's density on the final
+       layout. On r15's layout the strip is at 36.9%, the tone path at
+       62.7%, the slices at 65.3 to 67.2% and the north region at 54.0%,
+       and no region is overfilled.
+   * - G5
+     - A denser layout could pass the 3% IR-drop limit while using up the
+       share of the hub's grid.
+     - serious
+     - A goal of ``ir_drop_pct`` at most 1.05 in ``pnc_12`` (the
+       specification, Release 1.2, Targets).
+     - sign-off ``ir`` check with that goal, 1.027% in r15
+
+The reader found sound the like-for-like power comparison, the room for
+the regions, five clock stages with the clock gates, the memories' clock
+reach, the setup and hold targets, and that 1.0's and 1.1's sums hold only
+if 1.2's settings and stages are files of their own. Stall, resets,
+squelch and loop delay are unchanged with the RTL.
+
+Findings of the review of release 1.1
+=====================================
+
+A review of the project as released at 1.1 found four gaps in its records
+and its flow. Each has been closed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Id
+     - Finding
+     - Now
+   * - H1
+     - The two mutants that survive at 1.0 and 1.1 were written down
+       nowhere.
+     - Each is explained in the section "Mutants that survive" below.
+   * - H2
+     - The README's release 1.0 table gave the ring clock an item count
+       instead of its slack.
+     - The row gives the worst setup slack, +2.360 ns at SS, and the worst
+       hold slack, +7.5 ps at FF, from the timing reports of run r10,
+       whose built files equal r07's.
+   * - H3
+     - Sign-off's ``rtl`` check passes with the note "not a full proof".
+       It compares the RTL with the synthesized netlist, and 1,441 of
+       18,877 compare points at 1.0 and 1,028 of 18,895 at 1.1 rest on
+       20,000 random cycles.
+     - The project's own equivalence run proves each release's final
+       netlist equal to its RTL in full (``make equiv``, ``make
+       eco-equiv``). In run r12 each proof took about 265 s and proved
+       1,267 of 1,267 compare points. Release 1.2's final netlist is
+       proved the same way (``make r12-equiv``).
+   * - H4
+     - The ECO stage printed "NOT MET" and still wrote its database.
+     - ``eco/squelch.tcl`` now stops with an error before it writes any
+       result when timing or a limit is missed, or when a routing or
+       antenna violation is left. It was seen to stop on a copy of the
+       stage with the timing verdict forced to a miss (exit 1, no
+       ``eco.odb`` written). The ECO stage was rerun and its final DEF is
+       unchanged (4efb94cf...), so release 1.1's built files keep the sums
+       of its notes.
+
 Mutants that survive
 ====================
 
