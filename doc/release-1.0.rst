@@ -70,6 +70,11 @@ Checks that passed
   share, PLL loop delay, clock trees, aspect, four-state reset simulation,
   the ring of eight, scan shift through all eight chains, the LEF and the
   Liberty models, and eight copies placed and routed to from the LEF.
+- Sign-off's ``rtl`` check passed with the note "not a full proof",
+  because 1,441 of its 18,877 compare points rest on 20,000 random cycles.
+  Run r12 proved the final netlist equal to the RTL in full with the
+  project's own equivalence run (``make equiv``), 1,267 of 1,267 compare
+  points.
 - CI (``.ci/run``) passed on a fresh clone of commit 763241f, 7 steps.
 
 What stays open

@@ -81,13 +81,21 @@ Checks that passed
   simulation and the ring of eight on the patched RTL, and the floorplan,
   utilization, SLVT, loop delay, clock tree, aspect, LEF, Liberty and
   eight-copy checks on the ECO's layout and views.
+- Sign-off's ``rtl`` check passed with the note "not a full proof",
+  because 1,028 of its 18,895 compare points rest on 20,000 random cycles.
+  Run r12 proved the final netlist equal to the patched RTL in full with
+  the project's own equivalence run (``make eco-equiv``), 1,267 of 1,267
+  compare points.
 - CI (``.ci/run``) passed on a fresh clone of commit aa0e796, 10 steps.
 - Run r11, ``signoff run signoff/pnc_eco.toml --release`` on the same
   clean checkout: ``SIGNOFF PASS``, 31 checks, nothing open.
 
-The commits after 4a05dcf change documents, run records and the rule that
-draws the ECO's picture; none changes a file that the built files come
-from.
+The commits after 4a05dcf add release 1.2 and the project's own
+equivalence run, and change documents, run records and make rules. One of
+them changes ``eco/squelch.tcl``, so that the ECO stage stops with an
+error before it writes any result when the change misses timing or a
+limit or leaves a routing or antenna violation. The stage was rerun with
+it, and its final DEF keeps the sum above.
 
 What stays open
 ===============
