@@ -25,9 +25,14 @@ puts [format "Before: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta:
 # where the worst hold slack through it, in both modes and at both
 # corners, less its own delay there, stays at least hold_recovery_margin.
 # Of a chain of such cells one goes, since the others' slack falls with it.
+# Cells on paths from the input ports stay: they set the hold time that
+# the hub sees at each input.
 proc hold_slack {pin scene} {
-  with_output_to_variable text { report_checks -through [get_pins $pin] -path_delay min -scenes $scene -format end }
-  if {![regexp {(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $text -> slack]} {
+  with_output_to_variable text { report_checks -through [get_pins $pin] -path_delay min -scenes $scene }
+  if {[regexp {Startpoint: \S+ \(input port} $text]} {
+    return -1e9
+  }
+  if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
     return 1e9
   }
   return $slack

@@ -18,7 +18,7 @@ R12_LEVEL = ECO_SUBMAKE=1 FLOW_DIR=$(R12_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) VI
 
 ifeq ($(ECO_SUBMAKE),)
 
-.PHONY: r12 r12-final r12-reports r12-picture r12-place r12-route r12-gds r12-views r12-picture r12-checks r12-signoff
+.PHONY: r12 r12-final r12-equiv r12-reports r12-picture r12-place r12-route r12-gds r12-views r12-picture r12-checks r12-signoff
 
 R12_STAGE_DEPS := flow/settings.tcl relayout/settings.tcl relayout/units.tcl relayout/regions.tcl \
   tools/layout_options.tcl $(RELAYOUT_HOOKS) $(FUNC_SDC)
@@ -63,6 +63,12 @@ r12-gds: r12-final
 
 r12-views: r12-final
 	$(MAKE) --no-print-directory views $(R12_LEVEL)
+
+# The final netlist proved equal to release 1.1's RTL in full, guided by
+# the synthesis that the layout starts from
+r12-equiv: eco-synth r12-final
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(R12_FLOW_DIR)/13_final.v EQUIV_RTL="$(ECO_RTL)" \
+	  EQUIV_HINTS=$(ECO_SYNTH_DIR)/stages EQUIV_OUT=$(BUILD)/equiv_r12
 
 # Hold cells by class and the clock trees, on the final layout
 r12-reports: r12-final
