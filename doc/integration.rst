@@ -324,3 +324,76 @@ eco-checks``). The inversion is the chain's polarity from ``scan_in`` to
      - 540
      - 542
      - 0
+
+Release 1.2
+===========
+
+Release 1.2 is a new layout of release 1.1's RTL, made to draw less
+power. Its function, registers, ID (0x504E4302) and software interface are
+1.1's, and a hub placed with 1.1 takes 1.2 by swapping the GDS, netlist,
+SPEF, Liberty and constraints. The views of 1.2 are built by ``make
+r12-views`` into ``build/r12/views/``, and its text views are kept in
+``handoff/1.2/``.
+
+What does not change:
+
+- Ports, pin shapes, pin order, outline and power pins. The 1.2 LEF is
+  byte for byte 1.1's, and sign-off's frozen check holds the ports, pins,
+  pin order and outline against 1.1's final layout.
+- The ``clk`` insertion and pin load that the hub's tree is balanced
+  against. In the Liberty views the minimum and maximum ``clk`` insertion
+  lie within 10 ps of 1.1's at SS and FF (at the first slew point
+  111.1 / 190.4 ps at SS against 117.8 / 195.2, 74.5 / 117.4 ps at FF
+  against 73.4 / 120.4, run r16), the pin capacitance within 1 fF (9.20
+  against 9.55 fF at SS; ``ring_clk`` 7.94 against 7.23 fF), and
+  ``ring_clk``'s insertion within 6.2 ps.
+- The port budgets, the memories' clock lead and the hold margin kept for
+  the hub (at least 6 ps at FF).
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Power at TT on the workload (sign-off, an estimate)
+     - 71.9 mW, logic 24.7 mW, clock network 6.26 mW
+     - see the README's table of release 1.2 (run r16)
+   * - Static IR drop inside the block
+     - 1.05%
+     - 1.03%, within the block's share of 1.05%
+   * - Scan chains 1 and 5
+     - 772 flops, not inverted
+     - 773 flops, inverted
+   * - Scan chains 2 and 4
+     - 773 flops, inverted
+     - 772 flops, not inverted
+   * - GDS
+     - ``build/eco/flow/final.gds``
+     - ``build/r12/flow/final.gds`` (``make r12-gds``)
+   * - Netlist, SPEF
+     - ``build/eco/views/``
+     - ``build/r12/views/``
+   * - LEF, Liberty, constraints
+     - ``handoff/1.1/``
+     - ``handoff/1.2/``
+
+Chains 0, 3 and 6 keep 1.1's lengths (772, 773, 773) and inversions (0, 1,
+1), and chain 7 on ``ring_clk`` keeps 542 flops, not inverted; ``make
+r12-checks`` traces all eight from 1.2's layout. The Liberty views carry no
+power tables, so the hub takes the power from the table above.
+
+The interface arcs of the Liberty views are not 1.1's. The regions put the
+port registers at their pins, the input registers in the west strip and
+the output registers along the east edge, so the port paths are shorter
+and differ from 1.1's pin by pin. At 20 ps slews and 5 fF, ``sym_out``'s
+clock-to-output is on average 28 ps earlier than 1.1's at SS and 12.5 ps
+earlier at FF (up to 77 and 37 ps), and ``sym_in``'s hold time is on average
+9.6 ps larger at SS and 5.6 ps at FF (up to 33 and 18 ps), while its setup
+time is smaller. A hub that takes 1.2 must time ``sym_out`` into the
+demapper and ``sym_in`` from the equalizer with 1.2's views, and the
+demapper's hold at ``sym_out`` is the case to watch: with 1.1's 6 ps
+margin, an output that arrives 12.5 ps earlier at FF misses it. The
+hand-off check (``make check-handoff-liberty``) lists every arc.

@@ -144,3 +144,48 @@ paths, the diagnosis and the fix.
      - \-
      - \-
      - \-
+   * - `r13 <r13_unit_regions.rst>`_
+     - c9aa56a
+     - release 1.2: unit regions through detailed placement, four
+       variants; the last is the specification's
+     - 38,180
+     - -75 (ideal clocks)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,585
+   * - `r14 <r14_clock_tree.rst>`_
+     - 00a473b
+     - release 1.2: the designed ``clk`` tree, five tries, three routed and
+       read by the power check
+     - 39,750
+     - +22.4 (flow)
+     - 0
+     - +8.7 (FF, flow)
+     - \-
+     - 0
+     - \-
+   * - `r15 <r15_release_1_2_first_signoff.rst>`_
+     - 00a473b
+     - release 1.2: first whole sign-off, SIGNOFF PASS (30 checks); three
+       tries at fewer hold cells
+     - 39,750
+     - +27.0
+     - 0
+     - +8.5 (FF)
+     - \-
+     - 0
+     - 7,664
+   * - `r16 <r16_hold_recovery.rst>`_
+     - e72387a
+     - release 1.2: hold cells that the routes do not need taken out on
+       the routed layout; whole sign-off (29 checks and rebuilt on renewed
+       views), the final netlist proved equal to 1.1's RTL
+     - 39,471
+     - +27.0
+     - 0
+     - +8.4 (FF)
+     - \-
+     - 0
+     - 7,646

@@ -24,20 +24,20 @@ pnc_12,bench_steady_end_ns,3117.2
 pnc_12,bench_steady_start_ns,479
 pnc_12,bench_symbols_per_cycle,16
 pnc_12,bench_workload_steps,2969
-pnc_12,cell_area_um2,5838.39
+pnc_12,cell_area_um2,5820.67
 pnc_12,core_area_um2,13060.6
 pnc_12,die_area_um2,13566
 pnc_12,excepted_endpoints,1483
 pnc_12,exceptions,14
-pnc_12,hold_slack_ns,0.008478
-pnc_12,logic_power_mw,23.1617
+pnc_12,hold_slack_ns,0.008448
+pnc_12,logic_power_mw,23.1202
 pnc_12,max_delays_ns,15.8889
 pnc_12,period_ns,0.888889
-pnc_12,power_mw,70.4114
+pnc_12,power_mw,70.3699
 pnc_12,setup_slack_ns,0.026985
 pnc_12,synth_cells,35840
 pnc_12,timed_endpoints,25466
-pnc_12,wire_length_um,206910
+pnc_12,wire_length_um,206652
 pnc_eco,bench_cycles,3507
 pnc_eco,bench_loop_delay,6
 pnc_eco,bench_steady_end_ns,3117.2
