@@ -387,7 +387,8 @@ the project's own checks.
        and 5 fF, ``sym_out``'s clock to output at SS is 28 ps earlier on
        average, and ``sym_in``'s hold requirement is 5 to 10 ps larger).
        Matching every pin within 5 ps would take delay cells on about 500
-       ports, about 0.3 mW against a logic power margin of 0.04 mW.
+       ports, some 0.12 mW against the 0.08 mW that the logic power has
+       to spare, and 500 cells against the hold cells' 224.
    * - G2
      - The floorplan script would size the core from the new netlist, which
        gives 1,789 sites and a die of 13,573 um2, above the locked 13,570,
@@ -434,7 +435,7 @@ the project's own checks.
      - serious
      - A goal of ``ir_drop_pct`` at most 1.05 in ``pnc_12`` (the
        specification, Release 1.2, Targets).
-     - sign-off ``ir`` check with that goal, 1.027% in r15
+     - sign-off ``ir`` check with that goal, 1.027% in r15 and r16
 
 The reader found sound the like-for-like power comparison, the room for
 the regions, five clock stages with the clock gates, the memories' clock
@@ -474,7 +475,8 @@ and its flow. Each has been closed as below.
        netlist equal to its RTL in full (``make equiv``, ``make
        eco-equiv``). In run r12 each proof took about 265 s and proved
        1,267 of 1,267 compare points. Release 1.2's final netlist is
-       proved the same way (``make r12-equiv``).
+       proved the same way (``make r12-equiv``, run r16: 1,267 of 1,267,
+       233 s).
    * - H4
      - The ECO stage printed "NOT MET" and still wrote its database.
      - ``eco/squelch.tcl`` now stops with an error before it writes any
