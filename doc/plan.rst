@@ -1185,4 +1185,10 @@ input therefore misses hold by the clock's early-to-late spread, about
 ``build/r12/flow/reports/8_input_hold_before.rpt`` keeps the worst such
 paths from before any repair. The port hold cells can only shrink through
 an earlier clock at the port registers, which the skew target leaves no
-room for, or through the cells chosen.
+room for, or through the cells chosen. Hold repair at global routing also
+pads paths that the routed layout does not need, mostly at the memory
+inputs, whose long clock wires read late on the estimate. Release 1.2's
+last stage (``relayout/eco.tcl``) therefore takes such cells out on the
+routed layout where at least 14 ps of hold remain through them, at both
+corners and in both modes, and keeps those on paths from the input ports,
+which set the hold time that the hub sees.
