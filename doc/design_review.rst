@@ -416,7 +416,7 @@ the project's own checks.
      - region check (``make check-regions``,
        ``signoff/checks/regions.tcl``). It fails on 1.1's layout with 11
        units short (the PLL at 0.2%, the tone filter at 68.8%). On 1.2
-       (r16) every unit has 94.3% or more inside its region (the history
+       (r16) every unit has 94.0% or more inside its region (the history
        recorder lowest), and the check passes.
    * - G4
      - Regions sized from the unit report's synthesized area would
