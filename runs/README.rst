@@ -189,3 +189,25 @@ paths, the diagnosis and the fix.
      - \-
      - 0
      - 7,646
+   * - `r17 <r17_three_releases.rst>`_
+     - d4f5224
+     - clean checkout: make signoff of releases 1.0, 1.1 and 1.2, SIGNOFF
+       PASS at all three (30, 31 and 31 checks); own checks 12, 12 and 13
+       of 14 (1.2's hand-off check fails); CI 11 steps passed
+     - 39,471
+     - +27.0
+     - 0
+     - +8.4 (FF)
+     - \-
+     - 0
+     - 7,646
+   * - `r18 <r18_release_1_2_run.rst>`_
+     - d4f5224
+     - release run of release 1.2 on the r17 checkout, SIGNOFF PASS
+     - 39,471
+     - +27.0
+     - 0
+     - +8.4 (FF)
+     - \-
+     - 0
+     - 7,646
