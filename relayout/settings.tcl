@@ -56,13 +56,19 @@ set ring_root_buffer BUFx16f_ASAP7_75t_L
 set ring_insertion_target 114.9
 set trunk_layers M6-M7
 
-# Layer ranges of single nets are the router's own; without its hooks the
-# nets keep the clock layers
+# Layer ranges of single nets are the router's own. Without its hooks the
+# nets are routed on any clock layer, so each call says in the log which
+# nets it could not bind. We warn rather than stop because the layout stays
+# within the routing limits and a router without the command can still
+# finish it, but its trunk delay is then no longer the derived one.
 if {[info exists ::env(RELAYOUT_HOOKS)]} {
   source $::env(RELAYOUT_HOOKS)
 }
 if {[info commands route_on_layers] eq ""} {
-  proc route_on_layers {nets layers} {}
+  proc route_on_layers {nets layers} {
+    set names [lmap net $nets { get_full_name $net }]
+    puts "Warning: no router hook for net layers, [join $names {, }] not bound to $layers"
+  }
 }
 
 # Hold cells taken out on the routed database must leave this much hold
