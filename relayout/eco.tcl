@@ -163,12 +163,28 @@ if {$setup < 0 || $hold < $hold_target} {
     }
   }
   route_touched $touched
+  extracted_timing
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "After repair: setup %.1f ps, hold %.1f ps" $setup $hold]
   set changed 1
 }
-save_stage 12_eco
+
+# Verdict before saving
+# A miss that the repairs leave, or a routing violation, stops the stage
+# with no database written, so that make stops here rather than at
+# sign-off. The router's report is that of the last route in this stage.
+set violations 0
 if {$changed} {
-  extracted_timing
+  set handle [open $reports/12_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
 }
+if {$setup < 0 || $hold < $hold_target || $violations > 0} {
+  error [format "12_eco not saved: setup %.1f ps, hold %.1f ps (at least %.1f needed), %d routing violations in %s" \
+    $setup $hold $hold_target $violations $reports/12_route_drc.rpt]
+}
+save_stage 12_eco
 
 source flow/report.tcl
 report_stage 12_eco
