@@ -147,17 +147,30 @@ FORCE:
 
 # Sign-off of the three releases, 1.0, its ECO release 1.1 and the new
 # layout release 1.2: every result from the committed files, then for each
-# release the sign-off command and the project's own checks. Each runs even
-# if one before it fails.
+# level the sign-off command and the project's own checks. A level is the
+# release's configuration name and its own-check target. Each runs even if
+# one before it fails, and the verdicts come last, one line a level: PASS,
+# OPEN with its rows in signoff/pending, or FAIL.
+SIGNOFF_LEVELS := pnc:checks pnc_eco:eco-checks pnc_12:r12-checks
+SIGNOFF_NAMES := $(foreach level,$(SIGNOFF_LEVELS),$(firstword $(subst :, ,$(level))))
+SIGNOFF_DIR := $(BUILD)/signoff
+
 .PHONY: signoff
 signoff: gds views eco r12
-	status=0; \
-	signoff run signoff/pnc.toml --out $(BUILD)/signoff/pnc || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	signoff run signoff/pnc_eco.toml --out $(BUILD)/signoff/pnc_eco || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	signoff run signoff/pnc_12.toml --out $(BUILD)/signoff/pnc_12 || status=1; \
-	$(MAKE) --no-print-directory r12-checks || status=1; \
+	@mkdir -p $(SIGNOFF_DIR)
+	@for level in $(SIGNOFF_LEVELS); do \
+	  name=$${level%%:*}; \
+	  rm -f $(SIGNOFF_DIR)/$$name.out $(SIGNOFF_DIR)/$$name.checks; \
+	  signoff run signoff/$$name.toml --out $(SIGNOFF_DIR)/$$name 2>&1 | tee $(SIGNOFF_DIR)/$$name.out; \
+	  $(MAKE) --no-print-directory $${level#*:} CHECK_RESULTS=$(SIGNOFF_DIR)/$$name.checks || true; \
+	done
+	@status=0; \
+	$(VERDICT) --levels $(SIGNOFF_NAMES) || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  name=$${level%%:*}; \
+	  $(VERDICT) --level $$name --signoff $(SIGNOFF_DIR)/$$name.out --results $(SIGNOFF_DIR)/$$name.checks \
+	    --brief || status=1; \
+	done; \
 	exit $$status
 
 clean:

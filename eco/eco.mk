@@ -95,7 +95,7 @@ $(ECO_FLOW_DIR)/pnc_eco.png: $(ECO_FINAL) eco/picture.py
 	  -rd lef_dir=$(PLATFORM_DIR)/lef -rd png=$@ > $(ECO_FLOW_DIR)/logs/picture.log 2>&1
 
 eco-checks: $(ECO_SRC)/done eco-gds $(BASE_FLOW_DIR)/3_scan_swap.def
-	$(MAKE) --no-print-directory checks $(ECO_LEVEL)
+	$(MAKE) --no-print-directory checks $(ECO_LEVEL) CHECK_LEVEL=pnc_eco
 
 # Everything that release 1.1's sign-off reads
 eco: eco-synth eco-gds eco-views

@@ -90,7 +90,7 @@ $(R12_UNITS_PNG): $(R12_FINAL) relayout/unit_map.tcl relayout/picture_units.py r
 # Release 1.0's own checks on 1.2's layout and views, with the unit
 # regions and the hand-off against release 1.1's Liberty views
 r12-checks: $(ECO_SRC)/done r12-gds r12-views
-	$(MAKE) --no-print-directory checks $(R12_LEVEL) \
+	$(MAKE) --no-print-directory checks $(R12_LEVEL) CHECK_LEVEL=pnc_12 \
 	  OWN_CHECKS="$(OWN_CHECKS) check-regions check-handoff-liberty"
 
 # Everything that release 1.2's sign-off reads

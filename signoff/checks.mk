@@ -35,14 +35,25 @@ endef
 OWN_CHECKS := check-floorplan check-utilization check-slvt check-loop-delay check-clock-tree \
   check-aspect check-four-state check-ring8 check-scan-shift
 
-# Each check runs, whatever the others give
+# Each check runs, whatever the others give, and its result goes to
+# CHECK_RESULTS under the check's own name. The verdict weighs the failures
+# against the level's rows in signoff/pending (LEVEL.CHECK): a listed
+# failure is open, and an unlisted failure or a row with no failure under
+# it fails.
+CHECK_LEVEL ?= pnc
+CHECK_RESULTS ?= $(CHECK_DIR)/results.txt
+PENDING ?= signoff/pending
+VERDICT = python3 signoff/checks/verdict.py --pending $(PENDING)
+
 checks:
-	@passed=0; failed=0; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "$$check failed"; fi; \
-	done; \
-	echo "checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+	@mkdir -p $(dir $(CHECK_RESULTS))
+	@rm -f $(CHECK_RESULTS)
+	@for check in $(OWN_CHECKS); do \
+	  name=$$(echo $${check#check-} | tr - _); \
+	  if $(MAKE) --no-print-directory $$check; then result=pass; else result=fail; fi; \
+	  echo "$$name $$result" >> $(CHECK_RESULTS); \
+	done
+	@$(VERDICT) --level $(CHECK_LEVEL) --results $(CHECK_RESULTS)
 
 # Floorplan, pins, memories, chains and layers
 check-floorplan: $(CHECK_DEF) $(CHECK_START_DEF)
@@ -72,8 +83,11 @@ HANDOFF_BASE ?= handoff/1.1
 
 .PHONY: check-regions check-handoff-liberty
 
-check-regions: $(CHECK_DEF) relayout/units.tcl relayout/regions.tcl
-	$(call layout_check,regions,CHECK_DEF=$(CHECK_DEF))
+# The regions file is release 1.2's unless the release's make gives its own
+REGIONS_FILE ?= relayout/regions.tcl
+
+check-regions: $(CHECK_DEF) relayout/units.tcl $(REGIONS_FILE)
+	$(call layout_check,regions,CHECK_DEF=$(CHECK_DEF) REGIONS_FILE=$(REGIONS_FILE))
 
 check-handoff-liberty: signoff/checks/handoff_liberty.py
 	@mkdir -p $(CHECK_DIR)
@@ -81,6 +95,23 @@ check-handoff-liberty: signoff/checks/handoff_liberty.py
 	@python3 $< $(VIEWS_DIR) --base $(HANDOFF_BASE) --design $(DESIGN) > $(CHECK_DIR)/handoff_liberty.log 2>&1; \
 	  status=$$?; cat $(CHECK_DIR)/handoff_liberty.log; \
 	  test $$status -eq 0 && grep -q '^CHECK handoff_liberty: PASS' $(CHECK_DIR)/handoff_liberty.log
+
+# Release 1.3's floorplan, utilization and aspect, in place of release
+# 1.0's: the fixed outline, the two memory columns, the pins and the
+# regions, against release 1.3's settings and regions (run in 1.3's make,
+# whose FLOW_DIR is its layout)
+R13_CHECK_FILES := r13/settings.tcl r13/regions.tcl relayout/units.tcl signoff/checks/floorplan_13_targets.tcl
+
+.PHONY: check-floorplan-13 check-utilization-13 check-aspect-13
+
+check-floorplan-13: $(CHECK_DEF) $(CHECK_START_DEF) $(R13_CHECK_FILES) signoff/checks/floorplan_shared.tcl
+	$(call layout_check,floorplan_13,CHECK_DEF=$(CHECK_DEF) CHECK_START_DEF=$(CHECK_START_DEF))
+
+check-utilization-13: $(CHECK_DEF) $(CHECK_START_DEF) $(R13_CHECK_FILES)
+	$(call layout_check,utilization_13,CHECK_DEF=$(CHECK_DEF) CHECK_START_DEF=$(CHECK_START_DEF))
+
+check-aspect-13: $(CHECK_DEF) $(R13_CHECK_FILES)
+	$(call layout_check,aspect_13,CHECK_DEF=$(CHECK_DEF))
 
 # Constraints, memories and supplies of a placed database. The stage is
 # the one after the chains are stitched, because the equivalence check
