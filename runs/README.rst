@@ -211,3 +211,15 @@ paths, the diagnosis and the fix.
      - \-
      - 0
      - 7,646
+   * - `r19 <r19_own_check_verdicts.rst>`_
+     - 426add6, dfda13e
+     - own-check verdicts seen as OPEN, FAIL (unlisted, stale) and PASS;
+       release 1.2's ECO stage stopped on a forced miss; 1.2 rebuilt with
+       its notes' sums
+     - 39,471
+     - +27.0
+     - 0
+     - +8.4 (FF)
+     - \-
+     - 0
+     - 7,646
