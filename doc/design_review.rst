@@ -547,3 +547,78 @@ were compared in each cycle. Three runs of about 6.6 million cycles for
 each mutant and release, one of them with ``test_mode`` high, gave no
 difference. The same run with wc left unreset differed from the first reset
 on, so the comparison does see a change in the written-word check.
+
+Release 1.3: area derivative in a smaller outline
+=================================================
+
+Findings of the review of release 1.2
+-------------------------------------
+
+A review of the project as released at 1.2 found six gaps in its records,
+its verdicts and its flow. Each has been closed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - Id
+     - Finding
+     - Fix
+     - Covered by
+   * - L1
+     - The README said that nothing was open, while release 1.2's own
+       hand-off check failed and stood in no pending list.
+     - The miss is the row ``pnc_12.handoff_liberty`` of
+       ``signoff/pending``, with its figures and cause. The README says
+       that release 1.2 is not signed off on its hand-off target, names
+       the three tries and their runs (r14, r15, r16), and what was not
+       tried.
+     - run r19: ``make r12-checks`` ends OPEN with that row
+   * - L2
+     - The own-check targets and ``make signoff`` counted failures only.
+       A known miss, a new one and a row with nothing failing under it
+       looked alike, and ``make signoff`` gave no verdict per release.
+     - Each own check's result goes to a list, and
+       ``signoff/checks/verdict.py`` weighs it against the level's rows
+       (``LEVEL.CHECK``): a listed failure is OPEN, an unlisted one or a
+       stale row fails. ``make signoff`` ends with one line a level and
+       exits 0 only when every level is PASS or OPEN.
+     - run r19: OPEN, FAIL on an unlisted failure, FAIL on stale rows and
+       PASS, each on a real run of ``make r12-checks`` or ``make checks``
+   * - L3
+     - Release 1.2's ECO stage saved its database after the repair branch
+       without checking that the repairs closed timing and left no
+       routing violation, the fault that release 1.1's stage already
+       stopped on (H4).
+     - ``relayout/eco.tcl`` times the repaired layout on a new extraction
+       and stops before it saves when setup is negative, hold is below
+       ``hold_target`` or the stage's last route left violations.
+     - run r19: with ``hold_target`` at 1,000 ps the stage stopped with
+       exit 1 and no ``12_eco.odb``; rebuilt, release 1.2's files keep
+       the sums of its notes
+   * - L4
+     - Without the router's hook file, ``route_on_layers`` did nothing,
+       so a run could route the clock trunk on any layer with no word in
+       the log.
+     - The fallback writes a warning for each call, naming the nets and
+       the layers that it could not bind. A warning rather than a stop,
+       because the layout stays within the routing limits on another
+       router (the comment in ``relayout/settings.tcl``).
+     - run r19: two warnings on 1.2's clock tree database; rebuilt
+       files unchanged
+   * - L5
+     - The integration notes opened release 1.2 as a swap of views, and
+       only their last paragraph said that ``sym_out`` misses the
+       demapper's hold margin against 1.1's timing.
+     - The release 1.2 section now says at its start that ``sym_in`` and
+       ``sym_out`` must be timed again with 1.2's views.
+     - \-
+   * - L6
+     - The hand-off check holds ``ring_clk``'s insertion within 5 ps of
+       1.1's, a bound that the specification did not state.
+     - The specification states it among release 1.2's targets, with its
+       reason (the ring chain between copies and its hold margin), and
+       that 1.2 misses it by 1.2 ps at SS (6.2 ps off, r17). The miss is
+       in the same pending row as the arcs.
+     - own check ``make check-handoff-liberty``, ring insertion margin
+       -1.23 ps at SS in r17 and r19

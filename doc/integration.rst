@@ -330,8 +330,10 @@ Release 1.2
 
 Release 1.2 is a new layout of release 1.1's RTL, made to draw less
 power. Its function, registers, ID (0x504E4302) and software interface are
-1.1's, and a hub placed with 1.1 takes 1.2 by swapping the GDS, netlist,
-SPEF, Liberty and constraints. The views of 1.2 are built by ``make
+1.1's. A hub placed with 1.1 takes 1.2 by swapping the GDS, netlist, SPEF,
+Liberty and constraints, but it must then time ``sym_in`` and ``sym_out``
+again with 1.2's views, because their interface arcs are not 1.1's (see
+the end of this section). The views of 1.2 are built by ``make
 r12-views`` into ``build/r12/views/``, and its text views are kept in
 ``handoff/1.2/``.
 
@@ -345,8 +347,9 @@ What does not change:
   lie within 10 ps of 1.1's at SS and FF (at the first slew point
   111.1 / 190.4 ps at SS against 117.8 / 195.2, 74.5 / 117.4 ps at FF
   against 73.4 / 120.4, run r16), the pin capacitance within 1 fF (9.20
-  against 9.55 fF at SS; ``ring_clk`` 7.94 against 7.23 fF), and
-  ``ring_clk``'s insertion within 6.2 ps.
+  against 9.55 fF at SS; ``ring_clk`` 7.94 against 7.23 fF).
+  ``ring_clk``'s insertion lies within 6.2 ps of 1.1's, which is 1.2 ps
+  beyond the 5 ps that the specification allows it at SS.
 - The port budgets, the memories' clock lead and the hold margin kept for
   the hub (at least 6 ps at FF).
 

@@ -1146,6 +1146,10 @@ Targets
    * - ``clk`` pin capacitance
      - 9.55 fF SS
      - within 1 fF of 1.1's
+   * - ``ring_clk`` insertion, min and max, in the Liberty views at SS and
+       FF
+     - 82.9 / 92.3 ps SS, 51.6 / 57.2 ps FF
+     - within 5 ps of 1.1's
    * - ``clk`` skew at SS, own measure (``make r12-reports``)
      - 13.5 ps
      - at most 15 ps
@@ -1170,6 +1174,15 @@ Targets
    * - Every limit of 1.0, die area included; pins, pin order and outline
      - met
      - met, and unchanged from 1.1
+
+The ring clock's insertion is held to the interface arcs' 5 ps rather
+than the 10 ps that ``clk`` gets. In the hub the ring runs from each copy's
+ring output to the next copy's ring input, so a change in ``ring_clk``'s
+insertion moves every arc of that chain, and the ring inputs hold the
+block's smallest hold margin (+7.5 ps at FF, run r07). Release 1.2 misses
+this bound at SS by 1.2 ps (6.2 ps off 1.1's, run r17), and is within it
+at FF. The miss stands in ``signoff/pending`` under the same row as the
+interface arcs (``pnc_12.handoff_liberty``).
 
 The sign-off configuration ``signoff/pnc_12.toml`` holds the figures that
 sign-off measures as goals (logic and clock power, IR drop, cell area,
