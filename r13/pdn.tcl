@@ -9,16 +9,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Rails on M1 and M2 under every row, M5 and M6 straps as in the kit's own
-# grid, then wider straps on M7 to M9. The M9 pins keep the 21.6 um pitch
-# that the hub's grid continues, so on this narrower die the last VDD strap
-# stands about 20 um from the east edge, where the output registers draw.
-# M8 carries no signals, so it runs at a quarter of the M9 pitch, which
-# halves the sideways run on M8 to the nearest M9 strap of each rail.
+# Rails on M1 and M2 under every row, M5 and M6 straps, then wider straps
+# on M7 to M9. The M9 pins keep the 21.6 um pitch that the hub's grid
+# continues. Two changes from release 1.0's grid carry the same current in
+# a smaller core. M5 runs at half the kit's pitch, so that the 4.5 um strip
+# west of the delay column, whose memory clock buffers draw the most
+# current per row, holds two strap pairs rather than one, and the thin M1
+# and M2 rails are never more than about 1.4 um from a via. M8 carries no
+# signals and runs at a quarter of the M9 pitch, which halves the current in
+# each M8 strap towards the east edge, about 20 um from the last VDD strap
+# on M9.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35
