@@ -2,7 +2,13 @@
 
 source signoff/checks/common.tcl
 source relayout/units.tcl
-source relayout/regions.tcl
+
+# Boxes and units of the release under check, by default release 1.2's
+set regions_file relayout/regions.tcl
+if {[info exists ::env(REGIONS_FILE)] && $::env(REGIONS_FILE) ne ""} {
+  set regions_file $::env(REGIONS_FILE)
+}
+source $regions_file
 
 set block [read_layout [input_file CHECK_DEF]]
 set dbu [$block getDbUnitsPerMicron]
