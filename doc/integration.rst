@@ -400,3 +400,87 @@ demapper and ``sym_in`` from the equalizer with 1.2's views, and the
 demapper's hold at ``sym_out`` is the case to watch: with 1.1's 6 ps
 margin, an output that arrives 12.5 ps earlier at FF misses it. The
 hand-off check (``make check-handoff-liberty``) lists every arc.
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.1's function in a smaller outline, for the hub's
+next revision. Its function, registers, ID (0x504E4302) and software
+interface are 1.1's. It is not a drop-in for 1.1 or 1.2: the hub places its
+eight copies anew from 1.3's LEF, joins its grid to the new power pins,
+balances its clock tree for the new insertion, and times every interface
+with 1.3's views. The views are built by ``make r13-views`` into
+``build/r13/views/``, the GDS by ``make r13-gds`` into
+``build/r13/flow/final.gds``, and the text views are kept in
+``handoff/1.3/``.
+
+What does not change:
+
+- Ports, port names and the order of the pins along each edge. Sign-off's
+  frozen check holds the ports and pin order against 1.1's final layout.
+- The function and registers, the reset and clock scheme, and the scan
+  ports and modes.
+- The block's share of the hub's static drop: at most 1.05% (0.78% on VDD
+  in run r21).
+- The hold margin kept for the hub at the block's ports (at least 6 ps at
+  FF).
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 to 1.2
+     - Release 1.3 (run r21)
+   * - Die
+     - 98.712 x 137.43 um, 13,566 um2
+     - 91.80 x 127.44 um, 11,699 um2
+   * - Core
+     - 1,788 sites by 501 rows from (1.08, 1.08)
+     - 1,660 sites by 464 rows from (1.08, 1.08)
+   * - ``sym_in`` and ``sym_out`` pins
+     - west and east edges, 256 each over 135.27 um
+     - west and east edges, 256 each over 125.28 um (0.49 um a pin)
+   * - ``rst_n``, ``adv_en``, ``clk``
+     - middle of the north edge
+     - middle of the north edge (x 44.4 to 46.4 um)
+   * - Ring ports
+     - north edge, east of the middle
+     - north edge, from x 50.2 um to 88.7 um
+   * - Test ports
+     - south edge, 10 um either side of the middle
+     - the same, about the new middle (x 35.9 to 55.9 um)
+   * - Power pins on M9
+     - 21.6 um pitch, from x 5.08 um
+     - 21.6 um pitch, from x 5.08 um; four VDD and four VSS straps
+   * - ``clk`` insertion in the Liberty views, min / max at the first slew
+     - 117.8 / 195.2 ps SS, 73.4 / 120.4 ps FF (1.1)
+     - 111.5 / 194.7 ps SS, 69.4 / 120.2 ps FF
+   * - ``clk`` pin capacitance
+     - 9.55 fF SS (1.1)
+     - 2.75 fF SS, 3.21 fF FF: the root buffer stands under the pin
+   * - ``ring_clk`` insertion, min / max at the first slew
+     - 82.8 / 92.3 ps SS, 51.6 / 57.2 ps FF (1.1)
+     - 75.0 / 87.2 ps SS, 47.0 / 54.3 ps FF; pin 6.45 fF SS
+   * - Interface arcs
+     - 1.1's or 1.2's views
+     - 1.3's views: the port registers sit at their pins, as in 1.2
+   * - GDS, netlist, SPEF
+     - ``build/flow``, ``build/eco``, ``build/r12``
+     - ``build/r13/flow/final.gds``, ``build/r13/views/``
+   * - LEF, Liberty, constraints
+     - ``handoff/``, ``handoff/1.1/``, ``handoff/1.2/``
+     - ``handoff/1.3/``
+
+The ``clk`` insertion is not matched to 1.1's. It comes out within 6 ps
+of it at the first slew point, but nothing holds it there, and the pin
+load is a third of 1.1's. The hub balances its tree against 1.3's Liberty
+views. The memories are clocked about 64 ps ahead of
+the registers at SS, as in earlier releases, which is internal to the
+block.
+
+The scan chains are stitched by place on 1.3's layout, so their lengths and
+inversions are new; ``make r13-checks`` traces all eight from the layout
+and prints them. The Liberty views carry no power tables; the README's
+table of release 1.3 gives the power at TT on the workload.

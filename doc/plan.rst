@@ -1205,3 +1205,266 @@ last stage (``relayout/eco.tcl``) therefore takes such cells out on the
 routed layout where at least 14 ps of hold remain through them, at both
 corners and in both modes, and keeps those on paths from the input ports,
 which set the hold time that the hub sees.
+
+Release 1.3: area derivative, release 1.1 in a smaller outline
+==============================================================
+
+The hub carries eight copies of the block, so its die is paid for eight
+times. Release 1.3 is release 1.1's function in an outline sized at 65%
+starting utilization, 13.8% less die than 1.0 to 1.2. It is a new
+implementation from 1.1's synthesized netlist (``build/eco/synth/pnc.v``)
+to GDS, with 1.2's methods (unit regions by the membership rule, the
+designed ``clk`` tree) derived again for the new distances. It is not a
+drop-in for 1.1 or 1.2: the hub places its copies anew from 1.3's LEF and
+times them with 1.3's views. Ports, pin order, registers and function are
+1.1's. The layout's scripts and settings are in ``r13/``, its build folder
+is ``build/r13``, and ``signoff/pnc_13.toml`` signs it off.
+
+Outline
+-------
+
+The outline is fixed as numbers and is not sized again from a netlist.
+The scan-mapped cells take 5,478.6 um2 and the macros 1,825.8 um2, and
+(5,478.6 + 1,825.8) / 0.65 = 11,237 um2 of core. With the height about 1.4
+times the width in whole sites (0.054 um) and rows (0.27 um), the core is
+1,660 sites by 464 rows, 89.64 x 125.28 um (11,230.1 um2, 65.04%, aspect
+1.398). A 1.08 um margin makes the die 91.80 x 127.44 um, 11,699 um2. One
+more row or site would break the die area limit of 11,700 um2, which is why
+the counts stay fixed.
+
+Memories
+--------
+
+Each delay memory (8.36 x 33.6 um) has all its signal pins on its long
+west edge, on M4, with M1 to M3 blocked over it. It must stand, at R0 or
+MX, so that its pins face west. At R90 its pins would face north or south,
+where horizontal M4 cannot reach them, and its M4 supply bars would run
+beside the memory grid's M5 straps, the case that left over 800 routing
+faults along the delay column in 1.0. Four standing memories take 134.4 um
+against 125.28 um of core, so only three fit in one column.
+
+Each memory is written from the input strip and read by its own slice.
+The strip follows the input pins along the west edge, lane 0 at the south,
+so the memories keep one column and the question is which one leaves it.
+We keep slices 3, 2 and 1 in the column, flush with the north edge (y
+25.54 to 126.34), and move slice 0's memory into a second column at the
+south edge, one keep-out pair east of the first (x 19.97 to 28.33, y 1.10
+to 34.70). Its pins then face the ground under the first column, where
+slice 0's lanes enter, so that ground becomes the strip's foot and slice
+0's writes stay as short as in 1.2. At the north end the second column
+would meet the history memory, which stays under the north edge beside the
+ring node; at the south end it stays 49 um clear of the history memory's
+keep-out. The history memory stands against the first column's keep-out
+(x 19.98 to 36.70, y 84.34 to 126.34), mirrored so that its pins face
+east, towards the north region. The strip is narrowed from 1.2's 9.18 um
+to 6.48 um (4.5 um of rows west of the keep-out): per band it holds 64
+port registers, 20 partial-sum registers and the memory's input buffers,
+about 85 um2, which fills 4.5 um over a band at about 56%. Every memory
+moves by less than a track pitch so that its pins lie on the M4 tracks, and
+M5 is closed over each pin column as in 1.0.
+
+The distances that follow, each against the 889 ps cycle (slack at SS on
+extracted wires of run r21, from ``r13/distances.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Connection
+     - Bound from the floorplan
+     - Longest on the layout (r21, 1.2 in r16)
+     - Worst setup slack
+   * - Strip to a delay memory's write pins, column
+     - 6.5 um across and up to 38 um along the pin edge, about 45 um
+     - 50.3 um (1.2: 27.5 um)
+     - +383 ps
+   * - Strip's foot to slice 0's write pins
+     - 19 um across and 34 um up, about 53 um
+     - 12.9 um (1.2: 13.2 um)
+     - +428 ps
+   * - A memory's read pins to its slice's first register
+     - from x 7.6 to the slice region's far side at x 90.7, and up to the
+       band's height, about 115 um
+     - 95.3 um (1.2: 84.0 um)
+     - +607 ps
+   * - ``adv_q`` to the farthest memory enable
+     - from the middle of the north edge to slice 0's enable, about 140 um
+     - 81.5 um (1.2: 126.1 um)
+     - +313 ps
+   * - Phase to the farthest table index register (last driving cell)
+     - half the core's height at most, about 60 um
+     - 28.8 um (1.2: 41.1 um)
+     - +677 ps
+
+The longest write distance belongs to the shared write enable, whose
+driver serves three memories. No path along these connections comes
+within 300 ps of the cycle, so the arrangement costs no timing: the binding
+paths stay inside the tone path and the slices, as in 1.2.
+
+Pins
+----
+
+Pins keep their sides and their order: ``sym_in`` on the west edge and
+``sym_out`` on the east edge, lane 0 at the south, spread evenly over the
+core's height (256 pins over 125.28 um, 0.49 um or about ten M4 tracks a
+pin); ``rst_n``, ``adv_en`` and ``clk`` in the middle of the north edge and
+the ring ports from 4.32 um east of the middle to 2 um short of the
+north-east corner; the test ports on the south edge, 10 um either side of
+the middle, as in 1.0. ``r13/floorplan.tcl`` finds every port by name
+pattern, places each group in bit order, and stops if any port is left
+without a place. The frozen check of ``pnc_13`` compares ports and pin
+order with release 1.1's final DEF.
+
+Regions and density
+-------------------
+
+Each region holds its units' cells as 1.2 placed them (the unit map of
+1.2's final layout, 5,809 um2 with the clock tree and the cells of no
+unit). The boxes follow the memories' keep-outs and tile the ground, except
+eight rows along the south edge under the tone path, which the placer needs
+for the 130 cells of no unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Box (um)
+     - 1.2's cells (um2)
+     - Box area (um2)
+     - Density (1.2)
+   * - strip
+     - input, delay_0 to delay_3
+     - 1.08, 25.00 to 5.58, 126.36 and the foot 1.08, 1.08 to 17.97, 25.00
+     - 339
+     - 860
+     - 39% (35%)
+   * - tone
+     - final sum, tone filter, PLL, interpolator
+     - 30.33, 3.24 to 61.60, 35.24 and 17.94, 35.24 to 61.60, 83.80
+     - 2,218
+     - 3,121
+     - 71% (62%)
+   * - slice_0 to slice_3
+     - one slice each
+     - x 61.60 to 90.72; y 1.08, 32.40, 63.72, 95.04, 126.36
+     - 634 to 650
+     - 912
+     - 70 to 71% (63 to 65%)
+   * - north
+     - history, ring node, control
+     - 38.70, 83.80 to 61.60, 126.36
+     - 591
+     - 975
+     - 61% (51%)
+
+The strip stays sparse because the foot under the first column is ground
+that only the strip can use; it is 404 um2 of the strip's 860. The north
+region is packed from 51% to 61% and the tone path and slices carry the
+rest at 70 to 71%. The ring pins run east of the north region over slice 3,
+so the ring node's wires to its pins run up to 27 um east; the ring clock's
+budgets leave over 2 ns for them.
+
+The regions are fences for the global placement only, as in 1.2. Its target
+density is 0.76, above the fullest region's 71%: below a region's fill the
+placer would spread that region's cells against its fence rather than
+evenly. The other placement settings are 1.0's.
+
+Power grid
+----------
+
+The current is 1.2's in 17% less core. The M9 pins keep the 21.6 um pitch
+that the hub's grid continues, so one rail's last M9 strap falls outside
+the 91.8 um die, and the east edge, where the output registers and the
+derotators sit, lies about 20 um from the last VDD strap. M8 carries no
+signals, so it runs at a quarter of the M9 pitch (5.4 um, 1.6 um wide),
+which halves the current in each M8 strap towards the east edge. The first
+full layout (r20) then dropped 1.65% on VDD and 1.62% on VSS, not at the
+east edge (3.5 mV) but in the strip west of the delay column (up to
+11.5 mV at the memory clock buffers). There the rows are 4.5 um long and
+1.0's M5 pitch of 5.4 um gave them a single strap pair, so the M1 and M2
+rails carried the buffers' current sideways. M5 in the core therefore runs
+at 2.7 um, and the strip holds two pairs. In r21 the drop is 0.78% on VDD
+(5.4 mV at the memory clock buffer of slice 2's memory, x 4.6 um) and 0.62%
+on VSS (4.3 mV at slice 2's memory), within the block's share of 1.05%.
+The M5 straps take about 12% of the M5 tracks, where signals use 14%.
+
+Clock tree
+----------
+
+``r13/clock_tree.tcl`` builds ``clk`` as 1.2 does: the root buffer
+(BUFx16f) under the clock pin, two half buffers at the mean place of their
+branch buffers, one branch buffer (BUFx16f) to at most six gates or
+stand-ins of one region (21 branch buffers), one leaf level behind each
+gate, and the balance by sizes and delay cells. 1.2's delay cells at the
+root, which matched 1.1's insertion, are gone, and the root stays at the
+pin, so the pin sees 3.1 fF on the estimate in place of 1.1's 9.55 fF. The
+farthest registers lie about 170 um from the pin (1.2: 180 um). Five
+stages at about 35 ps each and 20 to 30 ps of wire give about 200 to
+210 ps at SS; the tree as built balances at 211.3 ps on the placement's
+estimate (1.2: 233.6 ps with its root delay cells). The memories hang on a
+memory trunk buffer beside the root, each behind its own BUFx24, and are
+clocked 40 to 75 ps ahead of the registers. ``ring_clk`` keeps its tree
+from the tree builder, with 1.0's root cell, and is not moved to a pin
+load. The insertion is stated in the integration notes and the Liberty
+views; the hub balances its tree for the new outline and does not match it
+to 1.1's.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (r16)
+     - Release 1.3
+   * - Die area
+     - 13,566 um2
+     - at most 11,700 um2 (locked goal)
+   * - Starting utilization, aspect
+     - 55.9%, 1.401
+     - 65.04%, 1.398: 1,660 sites by 464 rows, fixed
+   * - Every limit of 1.0
+     - met
+     - met
+   * - Setup slack at SS, both modes
+     - +27.0 ps
+     - at least +20 ps (locked goal)
+   * - Hold slack at FF, both modes
+     - +8.4 ps
+     - at least +6 ps (locked goal, the hub's budget)
+   * - Logic power at TT on the workload
+     - 23.12 mW
+     - at most 23.2 mW (locked goal)
+   * - Clock network power at TT
+     - 4.89 mW
+     - at most 5.0 mW (locked goal)
+   * - Static IR drop
+     - 1.03%
+     - at most 1.05% (locked goal)
+   * - Cell area
+     - 5,821 um2
+     - at most 6,000 um2 (locked goal)
+   * - SLVT share of cells
+     - 13.9% (1.0)
+     - at most 28%
+   * - ``clk`` skew, own measure
+     - 12.7 ps
+     - at most 15 ps
+   * - Unit regions
+     - 94.0% or more
+     - at least 90% of each unit's cells in its region
+   * - Routing
+     - 0 overflow
+     - 0 overflow after global routing, sign-off DRC and LVS clean
+   * - Ports and pin order
+     - 1.1's
+     - 1.1's (frozen check)
+   * - Equivalence
+     - equal to 1.1's RTL
+     - equal to its synthesis, and proved equal to 1.1's RTL in full
+
+The sign-off configuration holds the locked goals; the own checks of
+``make r13-checks`` cover the outline, pins, memories, keep-outs and
+regions, the utilization and aspect, SLVT share, loop delay, skew, scan
+chains, four-state reset, the ring of eight and the hand-off views.

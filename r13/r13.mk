@@ -91,4 +91,14 @@ $(R13_UNITS_PNG): $(R13_FINAL) r13/unit_map.tcl relayout/picture_units.py relayo
 # Everything that release 1.3's sign-off reads
 r13: eco-synth r13-gds r13-views
 
+# Release 1.0's own checks on 1.3's layout and views, with 1.3's floorplan,
+# utilization and aspect in place of 1.0's, and the unit regions
+R13_OWN_CHECKS = $(patsubst check-floorplan,check-floorplan-13,$(patsubst check-utilization,check-utilization-13,\
+  $(patsubst check-aspect,check-aspect-13,$(OWN_CHECKS)))) check-regions
+
+r13-checks: $(ECO_SRC)/done r13-gds r13-views
+	$(MAKE) --no-print-directory checks $(R13_LEVEL) CHECK_LEVEL=pnc_13 OWN_CHECKS="$(R13_OWN_CHECKS)"
+
+include r13/ci.mk
+
 endif

@@ -38,6 +38,26 @@ pnc_12,setup_slack_ns,0.026985
 pnc_12,synth_cells,35840
 pnc_12,timed_endpoints,25466
 pnc_12,wire_length_um,206652
+pnc_13,bench_cycles,3507
+pnc_13,bench_loop_delay,6
+pnc_13,bench_steady_end_ns,3117.2
+pnc_13,bench_steady_start_ns,479
+pnc_13,bench_symbols_per_cycle,16
+pnc_13,bench_workload_steps,2969
+pnc_13,cell_area_um2,5817.45
+pnc_13,core_area_um2,11230.1
+pnc_13,die_area_um2,11699
+pnc_13,excepted_endpoints,1483
+pnc_13,exceptions,14
+pnc_13,hold_slack_ns,0.007303
+pnc_13,logic_power_mw,23.085
+pnc_13,max_delays_ns,15.8889
+pnc_13,period_ns,0.888889
+pnc_13,power_mw,70.3494
+pnc_13,setup_slack_ns,0.034397
+pnc_13,synth_cells,35840
+pnc_13,timed_endpoints,25466
+pnc_13,wire_length_um,194153
 pnc_eco,bench_cycles,3507
 pnc_eco,bench_loop_delay,6
 pnc_eco,bench_steady_end_ns,3117.2
