@@ -551,6 +551,64 @@ on, so the comparison does see a change in the written-word check.
 Release 1.3: area derivative in a smaller outline
 =================================================
 
+Review of the plan
+------------------
+
+The plan's section on release 1.3 was read against the requirements, the
+locked limits and the released design, with the figures worked by hand.
+Four cases would have failed had the derivative been built as first
+planned; the plan was changed, and each case is covered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - At 68% starting utilization, 1.2's cells would fill 79% of the tone
+       path's and slices' ground, above the 63 to 67% at which 1.2
+       closed, and the placement density of 0.62 lay below every region's
+       fill.
+     - The outline is sized at 65%. The specification gives every
+       region's box and density (strip 39%, tone 71%, slices 70 to 71%,
+       north 61%), a placement density of 0.76 above the fullest region,
+       and eight free rows for the cells of no unit; the cell area goal is
+       6,000 um2.
+     - run r20: judged at global routing (0 overflow on every layer,
+       tightest area 108% over 0.1% of the die) and after repair (5,835
+       um2, +27.4 ps) before detailed routing; r21: cell area 5,817 um2,
+       every unit at 93.3% or more inside its region
+   * - K2
+     - Delay memories laid down at R90 would face their pins north or
+       south, out of reach of horizontal M4; standing, only three fit in
+       one column.
+     - Slices 3 to 1 stand in the column from the north edge, slice 0's
+       memory in a second column at the south edge, beside the strip's
+       foot and 49 um clear of the history memory's keep-out; all at R0.
+       The specification gives the write, read, ``adv_q`` and phase
+       distances.
+     - ``make check-floorplan-13`` (in CI on the stitched placement, and
+       in ``make r13-checks``); sign-off DRC and routing of r21 with no
+       fault; ``r13/distances.tcl`` on r21 (every such path +313 ps or
+       more)
+   * - K3
+     - A grid simply made again for the smaller core would miss the 1.05%
+       drop, with the east edge about 20 um from the last VDD strap on M9.
+     - M8 at 5.4 um pitch. The first full layout (r20) dropped 1.65%, at
+       the strip's memory clock buffers rather than at the east edge, so
+       the core's M5 runs at 2.7 um as well.
+     - the ``ir`` check and goal of ``pnc_13``: 1.65% in r20, 0.78% VDD
+       and 0.62% VSS in r21, with where each peaks
+   * - K4
+     - The die goal was below a core rounded up to whole rows.
+     - The core is fixed at 1,660 sites by 464 rows, die 91.80 x 127.44 um
+       (11,699 um2), and is not rounded again.
+     - ``die_area_um2`` goal of ``pnc_13`` (11,699 against 11,700 um2);
+       the site and row counts in ``make check-floorplan-13``
+
 Findings of the review of release 1.2
 -------------------------------------
 

@@ -223,3 +223,24 @@ paths, the diagnosis and the fix.
      - \-
      - 0
      - 7,646
+   * - `r20 <r20_release_1_3_first_layout.rst>`_
+     - dfda13e
+     - first layout of release 1.3, judged at global routing; whole
+       sign-off failed on the drop (1.65%)
+     - 39,274
+     - +37.3
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 5,813
+   * - `r21 <r21_release_1_3_signoff.rst>`_
+     - 671416c
+     - release 1.3 with M5 at 2.7 um: SIGNOFF PASS, 13 own checks passed
+     - 39,337
+     - +34.4
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 5,817
