@@ -1,0 +1,56 @@
+==========================================================
+r22: three trims of release 1.3's clk skew, none taken
+==========================================================
+
+Release 1.3's own measure of ``clk`` skew is 15.5 ps on r21's routed
+layout, against at most 15 ps. The registers span 198.6 to 214.1 ps at SS,
+with a mean of 205.5 ps. The earliest are slice 2's input port registers
+(one gate, ``u_input.g_slice[2].u_port``, behind BUFx4 leaves, the
+smallest), and the latest the PLL's lock and step counters behind the
+gate ``u_pll.u_gate_state`` (213.6 to 214.1 ps) and slice 1's partial
+sums (211.6 to 212.8 ps). The tree is balanced on the placement's
+estimate, where every group came within 5.1 ps of its aim, and routing
+spreads it a little more.
+
+Each try resized, on a copy of r21's routed database, the cells that
+serve the groups beyond a window about the mean, legalized them, routed
+the nets they touch again and extracted the layout
+(``runs/r22_skew_trim.tcl``, 4 threads, about 90 s each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Change
+     - Registers at SS, min / mean / max
+     - Skew
+   * - r21
+     - none
+     - 198.6 / 205.5 / 214.1 ps
+     - 15.5 ps
+   * - 1 (``TRIM_TARGET=leaf TRIM_WINDOW=5``)
+     - four leaf buffers one size along the leaf list: three up, one down
+     - 198.6 / 205.6 / 218.7 ps
+     - 20.1 ps
+   * - 2 (``TRIM_WINDOW=6``)
+     - four clock gates one size: the two latest up, the two earliest down
+     - 199.7 / 206.0 / 222.5 ps
+     - 22.8 ps
+   * - 3 (``TRIM_WINDOW=6 TRIM_UP_ONLY=1``)
+     - the two latest gates one size up
+     - 198.6 / 205.6 / 216.0 ps
+     - 17.4 ps
+
+All three made the skew worse, with setup unchanged (+27.4 ps on the
+flow's extraction) and hold +7.4 to +8.2 ps. One size is too coarse a
+step on a routed layout. A smaller gate that drives 64 registers through
+its leaves came out over 20 ps later, where 2 ps were wanted. A larger
+cell is legalized elsewhere and its wires are routed again, so its delay
+moves either way.
+
+None of the trims is taken into release 1.3, whose figure stays 15.5 ps
+(sign-off's own skew figure: 14.2 ps, with its clock checks passing). A
+better next step is to balance the leaves on the global routes rather
+than on the placement, or a delay cell of a few ps in front of the one
+earliest gate, which the kit's delay cells (25 ps and more at SS) do not
+offer.
