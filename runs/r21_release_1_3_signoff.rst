@@ -112,8 +112,8 @@ The own measure of ``clk`` skew is 15.5 ps against the specification's
 lock and step counters (214.1 ps, behind one leaf buffer). The tree is
 balanced on the placement's estimate, where every group came within
 5.1 ps of the aim at 211.3 ps, and routing spreads it by a few ps more.
-Trimming those two groups on the routed layout, or balancing on the
-global routes, was not tried. Sign-off's skew figure is 14.2 ps, and
+Trimming those groups on the routed layout was tried afterwards in r22,
+without a gain; balancing on the global routes was not tried. Sign-off's skew figure is 14.2 ps, and
 its clock checks pass.
 
 Hold at FF is +7.3 ps, 1.3 ps above the hub's 6 ps budget (1.2: +8.4 ps).
