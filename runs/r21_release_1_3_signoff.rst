@@ -100,6 +100,13 @@ Release 1.3 against release 1.2
      - 42.02, 8.63, 0.72 mW
      - 42.02, 8.61, 0.72 mW
 
+The specification derived five stages and about 200 to 210 ps of
+insertion at SS from the new distances (the farthest register about
+170 um from the pin). The built tree has five stages (six behind its 19
+delay cells), its farthest register lies 168.5 um from the pin, and its
+registers' mean is 205.5 ps at SS, 10 ps less than 1.2's, which carried
+delay cells at the root to match 1.1.
+
 The smaller outline costs no power: the wires are 6% shorter and the tree
 is 1.2's less its delay cells at the root. The cell area is 1.2's.
 
