@@ -480,7 +480,8 @@ views. The memories are clocked about 64 ps ahead of
 the registers at SS, as in earlier releases, which is internal to the
 block.
 
-The scan chains are stitched by place on 1.3's layout, so their lengths and
-inversions are new; ``make r13-checks`` traces all eight from the layout
-and prints them. The Liberty views carry no power tables; the README's
+The scan chains are stitched by place on 1.3's layout. Chains 0 to 6 on
+``clk`` hold 772, 773, 772, 773, 772, 773 and 773 flops, and chains 1, 3, 5
+and 6 invert; chain 7 on ``ring_clk`` holds 542 flops and does not invert
+(run r21). ``make r13-checks`` traces all eight from the layout. The Liberty views carry no power tables; the README's
 table of release 1.3 gives the power at TT on the workload.
