@@ -246,8 +246,8 @@ paths, the diagnosis and the fix.
      - 5,817
    * - `r22 <r22_skew_trims.rst>`_
      - 9dbb896
-     - three trims of clk skew on copies of r21's routed layout, all worse
-       (20.1, 22.8, 17.4 ps against 15.5 ps); none taken
+     - five trims of clk skew on copies of r21's routed layout, all worse
+       (17.4 to 26.5 ps against 15.5 ps); none taken
      - 39,337
      - +27.4
      - 0

@@ -2,8 +2,9 @@
 # come earliest or latest on the routed layout of release 1.3 take one size
 # smaller or larger, and the nets they touch are routed again.
 # FLOW_DIR holds a copy of build/r13/flow/12_eco.odb and 12_eco.spef;
-# TRIM_WINDOW (ps about the mean), TRIM_TARGET (leaf or gate) and
-# TRIM_UP_ONLY pick the variant.
+# TRIM_WINDOW (ps about the mean), TRIM_TARGET (leaf or gate),
+# TRIM_UP_ONLY and TRIM_REVERSE (late leaves smaller, early ones larger)
+# pick the variant; RELAYOUT_TRIAL may give a finer list of leaf sizes.
 
 source r13/settings.tcl
 load_stage 12_eco 1 both
@@ -78,6 +79,10 @@ if {[info exists ::env(TRIM_TARGET)] && $::env(TRIM_TARGET) eq "leaf"} {
       set step -1
     } else {
       continue
+    }
+    if {[info exists ::env(TRIM_REVERSE)]} {
+      set step [expr {-$step}]
+      if {$index + $step < 0 || $index + $step >= [llength $leaf_sizes]} continue
     }
     set new [lindex $leaf_sizes [expr {$index + $step}]]
     puts [format "Trim %-50s %-22s -> %-22s registers %.1f to %.1f ps" $name $master $new $group_low $group_high]

@@ -1,6 +1,6 @@
-==========================================================
-r22: three trims of release 1.3's clk skew, none taken
-==========================================================
+=====================================================
+r22: five trims of release 1.3's clk skew, none taken
+=====================================================
 
 Release 1.3's own measure of ``clk`` skew is 15.5 ps on r21's routed
 layout, against at most 15 ps. The registers span 198.6 to 214.1 ps at SS,
@@ -40,15 +40,28 @@ the nets they touch again and extracted the layout
      - the two latest gates one size up
      - 198.6 / 205.6 / 216.0 ps
      - 17.4 ps
+   * - 4 (``TRIM_TARGET=leaf TRIM_WINDOW=6``, leaf list BUFx2 to BUFx16f
+       with every size)
+     - seven leaf buffers one size: two up, five down (BUFx4 to BUFx3)
+     - 193.2 / 205.5 / 218.7 ps
+     - 25.4 ps
+   * - 5 (as 4, with ``TRIM_REVERSE=1``)
+     - the same seven the other way: the late ones smaller, the early ones
+       larger
+     - 194.5 / 205.6 / 221.0 ps
+     - 26.5 ps
 
-All three made the skew worse, with setup unchanged (+27.4 ps on the
-flow's extraction) and hold +7.4 to +8.2 ps. One size is too coarse a
-step on a routed layout. A smaller gate that drives 64 registers through
-its leaves came out over 20 ps later, where 2 ps were wanted. A larger
-cell is legalized elsewhere and its wires are routed again, so its delay
-moves either way.
+All five made the skew worse, with setup unchanged (+27.4 ps on the
+flow's extraction) and hold +5.9 to +8.2 ps. Tries 4 and 5 moved the same
+groups in the same direction whichever way the sizes went: BUFx3 in place
+of BUFx4 brought slice 2's port registers 5 ps earlier, and BUFx5 did
+too. The sizes are not what moves the arrivals. Each
+resized cell is legalized again, the nets it touches are routed anew (13
+and 38 nets in tries 4 and 5), and the new wires change the delays by more
+than the size does. In try 2 the latest registers came out at 222.5 ps,
+where each trim aimed at a few ps.
 
-None of the trims is taken into release 1.3, whose figure stays 15.5 ps
+None of the trims was taken into release 1.3, whose figure stays 15.5 ps
 (sign-off's own skew figure: 14.2 ps, with its clock checks passing). A
 better next step is to balance the leaves on the global routes rather
 than on the placement, or a delay cell of a few ps in front of the one
