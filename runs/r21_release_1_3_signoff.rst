@@ -17,6 +17,9 @@ r13-checks`` passed 13 of 13 own checks.
    drop/VSS  0.61629 % (at most 3), 4.31 mV at u_slice[2].u_delay.u_sram.u_macro (11.764, 75.696)
    SIGNOFF PASS pnc_13: 30 passed; not applicable: antenna, levels, faults, record
 
+``make r13-equiv`` proved the final netlist equal to release 1.1's RTL
+in full: 1,267 of 1,267 compare points in 454 s at 4 threads.
+
 The M5 straps take about 12% of the M5 tracks. Global routing saw 74
 tracks of overflow in its first routes (17 in r20) and none at the end,
 and setup at global routing fell from +27.4 to +21.9 ps on the estimate;
