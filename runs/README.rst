@@ -247,7 +247,8 @@ paths, the diagnosis and the fix.
    * - `r22 <r22_skew_trims.rst>`_
      - 9dbb896
      - five trims of clk skew on copies of r21's routed layout, all worse
-       (17.4 to 26.5 ps against 15.5 ps); none taken
+       (17.4 to 26.5 ps against 15.5 ps), and a finer balance on the
+       placement (15.4 ps); none taken
      - 39,337
      - +27.4
      - 0

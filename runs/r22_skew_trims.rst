@@ -1,6 +1,6 @@
-=====================================================
-r22: five trims of release 1.3's clk skew, none taken
-=====================================================
+====================================================
+r22: six tries at release 1.3's clk skew, none taken
+====================================================
 
 Release 1.3's own measure of ``clk`` skew is 15.5 ps on r21's routed
 layout, against at most 15 ps. The registers span 198.6 to 214.1 ps at SS,
@@ -61,9 +61,29 @@ and 38 nets in tries 4 and 5), and the new wires change the delays by more
 than the size does. In try 2 the latest registers came out at 222.5 ps,
 where each trim aimed at a few ps.
 
+A sixth try went at the balance itself. The tree's balance on the
+placement could bring every group within 5.1 ps of its aim, not 4 ps, so
+it was given finer steps: the leaf sizes BUFx4, BUFx5, BUFx6f, BUFx8,
+BUFx10, BUFx12f and BUFx16f, and leaf offsets from -3 to +2 (two lines
+given through ``RELAYOUT_TRIAL``), with the whole layout built again from
+the floorplan in a folder of its own at 4 threads.
+
+.. code-block:: text
+
+   Aim 217.3 ps, where every group can come within 3.9 ps
+   Balanced at 217.3 ps with 31 delay cells: ... registers 211.7 to 221.9 ps
+   (r21: aim 211.3 ps within 5.1 ps, 19 delay cells, registers 205.1 to 218.9 ps)
+   final layout, own measure: insertion 202.6 / 211.5 / 218.0 ps, skew 15.4 ps
+
+The spread on the placement's estimate fell from 13.8 to 10.2 ps, and the
+routed layout's from 15.5 to 15.4 ps: routing, not the balance, sets the
+last 5 ps. Setup was +29.8 ps and hold at FF +10.5 ps on the flow's
+extraction, with 12 more delay cells in the tree.
+
 None of the trims was taken into release 1.3, whose figure stays 15.5 ps
 (sign-off's own skew figure: 14.2 ps, with its clock checks passing). A
 better next step is to balance the leaves on the global routes rather
-than on the placement, or a delay cell of a few ps in front of the one
+than on the placement, or on the routed layout with a stage that moves no
+cell, or a delay cell of a few ps in front of the one
 earliest gate, which the kit's delay cells (25 ps and more at SS) do not
 offer.
