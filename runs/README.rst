@@ -256,3 +256,14 @@ paths, the diagnosis and the fix.
      - 0
      - 0
      - 5,817
+   * - `r23 <r23_four_releases.rst>`_
+     - 5eb37c3
+     - clean checkout, ``make signoff`` of the four releases: PASS, PASS,
+       OPEN (1.2's listed hand-off miss), PASS; CI 13 passed
+     - 39,337
+     - +34.4
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 5,817
