@@ -103,3 +103,44 @@ From run r21, whose built files are those above.
    * - ``clk`` skew at SS: sign-off, own
      - 12.3, 12.7 ps
      - 14.2, 15.5 ps (own target at most 15: missed)
+   * - Unit regions
+     - 94.0% or more
+     - 93.3% or more
+
+Checks that passed
+==================
+
+- Run r23, ``make signoff`` on a clean checkout of commit 5eb37c3: release
+  1.0 ``SIGNOFF PASS`` (30 checks) and its own checks (12), release 1.1
+  ``SIGNOFF PASS`` (31) and its own checks (12), release 1.2 ``SIGNOFF
+  PASS`` (31) with its own checks OPEN on the listed hand-off miss, and
+  release 1.3 ``SIGNOFF PASS`` (31, the record of r21's figures among
+  them) and its own checks (13). Every built file has the sum of its
+  release notes, and 1.3's are those above. ``make signoff`` exited 0.
+- Run r21, the whole sign-off of this layout: frozen (ports and pin order
+  as 1.1's), goals (die area, logic and clock power, IR drop, cell area,
+  setup and hold in both modes), equivalence with the synthesis,
+  gate-level simulation, slack at SS, TT and FF in both modes, DRC, LVS
+  and ``rebuilt`` on the views in ``handoff/1.3/``.
+- ``make r13-equiv`` proved the final netlist equal to release 1.1's RTL
+  in full, 1,267 of 1,267 compare points (r21).
+- Own checks (``make r13-checks``, 13 passed): 1.3's floorplan
+  (outline counts, memories and keep-outs, pins, regions, chains, layers),
+  utilization and aspect, SLVT, loop delay, clock tree, four-state reset
+  and ring of eight on the patched RTL, scan shift through all eight
+  chains, LEF, Liberty, eight copies placed and routed to from 1.3's LEF,
+  and the unit regions.
+- CI (``.ci/run``) on a fresh clone of commit 5eb37c3: 13 steps passed in
+  1,147 s, among them 1.3's floorplan check and its early sign-off.
+
+What stays open
+===============
+
+- The own measure of ``clk`` skew is 15.5 ps against the specification's
+  15 ps (sign-off's figure is 14.2 ps, and its clock checks pass). Six
+  tries in r22 (resizing leaves and gates on the routed layout, and a finer
+  balance on the placement) did not bring it down: routing spreads a tree
+  balanced on the placement's estimate by about 5 ps.
+- Hold at FF is +7.3 ps, 1.3 ps above the hub's budget of 6 ps.
+- The memories have typical views only, as in earlier releases, so power
+  and IR drop are estimates.
