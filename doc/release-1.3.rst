@@ -132,6 +132,8 @@ Checks that passed
   and the unit regions.
 - CI (``.ci/run``) on a fresh clone of commit 5eb37c3: 13 steps passed in
   1,147 s, among them 1.3's floorplan check and its early sign-off.
+- Run r24, ``signoff run signoff/pnc_13.toml --release`` on r23's
+  checkout: ``SIGNOFF PASS``, 31 checks, nothing open, in 951 s.
 
 What stays open
 ===============

@@ -267,3 +267,13 @@ paths, the diagnosis and the fix.
      - 0
      - 0
      - 5,817
+   * - `r24 <r24_release_1_3_run.rst>`_
+     - 5eb37c3
+     - release run of release 1.3 on the r23 checkout, SIGNOFF PASS
+     - 39,337
+     - +34.4
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 5,817
