@@ -14,7 +14,8 @@ export RELAYOUT_HOOKS := tools/relayout_hooks.tcl
 
 R12_LEVEL = ECO_SUBMAKE=1 FLOW_DIR=$(R12_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) VIEWS_DIR=$(R12_DIR)/views \
   CHECK_DIR=$(R12_DIR)/checks TB_DIR=$(ECO_SRC)/tb HANDOFF_DIR=handoff/1.2 RTL_FILES="$(ECO_RTL)" \
-  CHECK_STAGE=13_final CHECK_START_DEF=$(R12_FLOW_DIR)/3_scan_swap.def
+  CHECK_STAGE=13_final CHECK_START_DEF=$(R12_FLOW_DIR)/3_scan_swap.def \
+  CLOCK_SKEW_BOUND=15
 
 ifeq ($(ECO_SUBMAKE),)
 

@@ -277,3 +277,15 @@ paths, the diagnosis and the fix.
      - 0
      - 0
      - 5,817
+   * - `r25 <r25_skew_bound.rst>`_
+     - 01b989d
+     - own clock-tree check with the specification's skew bound: 1.3
+       OPEN on ``pnc_13.clock_tree`` (15.5 ps), 1.2's layout 15.4 ps over
+       every flop (``pnc_12.clock_tree``), the check seen to fail at 10 ps
+     - 39,337
+     - +34.4
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 5,817

@@ -25,7 +25,7 @@ $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb ;
 define layout_check
 	@mkdir -p $(CHECK_DIR)
 	@echo "== $(1)"
-	@$(2) $(LAYOUT_RUN) signoff/checks/$(1).tcl > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
+	@CHECK_SETTINGS=$(CHECK_SETTINGS) $(2) $(LAYOUT_RUN) signoff/checks/$(1).tcl > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
 	  grep -vE '^(\[|read |wrote |generated-by)' $(CHECK_DIR)/$(1).log; exit $$status
 endef
 
@@ -41,6 +41,10 @@ OWN_CHECKS := check-floorplan check-utilization check-slvt check-loop-delay chec
 # failure is open, and an unlisted failure or a row with no failure under
 # it fails.
 CHECK_LEVEL ?= pnc
+
+# A release with views and constraints of its own names the settings that
+# its checks read over the shared ones
+CHECK_SETTINGS ?=
 CHECK_RESULTS ?= $(CHECK_DIR)/results.txt
 PENDING ?= signoff/pending
 VERDICT = python3 signoff/checks/verdict.py --pending $(PENDING)
@@ -69,7 +73,8 @@ check-loop-delay: $(CHECK_DEF)
 	$(call layout_check,loop_delay,CHECK_DEF=$(CHECK_DEF))
 
 check-clock-tree: $(CHECK_DEF)
-	$(call layout_check,clock_tree,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF))
+	$(call layout_check,clock_tree,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
+	  CLOCK_SKEW_BOUND=$(CLOCK_SKEW_BOUND))
 
 check-aspect: $(CHECK_DEF)
 	$(call layout_check,aspect,CHECK_DEF=$(CHECK_DEF))
@@ -154,9 +159,10 @@ check-ring8: $(RTL_FILES) $(KIT_CELL_MODELS) $(TB_DIR)/pnc_ring8_tb.sv
 # and are left out of the netlist, and the memories, which no chain enters,
 # give unknown data.
 SCAN_DIR := $(CHECK_DIR)/scan
+CHECK_EXTRA_CELL_LIBS ?=
 CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(CHECK_EXTRA_CELL_LIBS)
 
 $(SCAN_DIR)/cells.v:
 	mkdir -p $(SCAN_DIR)

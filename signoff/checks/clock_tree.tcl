@@ -76,6 +76,15 @@ proc statistics {values} {
   return [list [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
+# The flops' clk skew bound in ps, from the release's specification
+set skew_bound ""
+if {[info exists ::env(CLOCK_SKEW_BOUND)]} {
+  set skew_bound [string trim $::env(CLOCK_SKEW_BOUND)]
+}
+if {$skew_bound ne "" && ![string is double -strict $skew_bound]} {
+  error "CLOCK_SKEW_BOUND is not a number of ps: $skew_bound"
+}
+
 foreach clock {clk ring_clk} {
   puts "Clock $clock"
   if {![dict exists $sinks $clock]} {
@@ -108,7 +117,16 @@ foreach clock {clk ring_clk} {
     lassign [statistics $values] low mean high
     figure "$kind" [llength $values]
     figure "  insertion min, mean, max (ps)" [format "%.1f, %.1f, %.1f" $low $mean $high]
-    figure "  skew (ps)" [format "%.1f" [expr {$high - $low}]]
+    set skew [expr {$high - $low}]
+    figure "  skew (ps)" [format "%.1f" $skew]
+    if {$clock ne "clk" || $kind ne "flops"} continue
+    if {$skew_bound eq ""} {
+      figure "  skew bound" "none stated in the release's specification"
+    } elseif {$skew > $skew_bound} {
+      fault [format "clk skew of the flops is %.2f ps, above the bound of %s ps" $skew $skew_bound]
+    } else {
+      figure "  skew bound (ps)" "at most $skew_bound"
+    }
   }
 }
 
