@@ -3,6 +3,8 @@
 # Synthesis
 SYNTHESIS ?= gatesyn
 SYNTHESIZE = $(SYNTHESIS) tools/synth.tcl
+# Release 1.4's synthesis at 1.25 GHz
+SYNTHESIZE_SPEED = $(SYNTHESIS) tools/synth_speed.tcl
 
 # Floorplan, power grid, scan, placement, clock tree and routing. The
 # layout scripts take laypnr's own options from layout_options.tcl.
