@@ -181,3 +181,4 @@ include flow/views.mk
 include eco/eco.mk
 include relayout/relayout.mk
 include r13/r13.mk
+include speed/speed.mk

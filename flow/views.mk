@@ -8,7 +8,12 @@ VIEW_STAMPS := $(VIEWS_DIR)/inputs
 VIEW_MODES := func shift
 VIEW_CORNERS := ss ff
 FINAL_DB := $(FLOW_DIR)/13_final.odb
-VIEW_DEPS := flow/views/common.tcl flow/settings.tcl tools/layout_options.tcl
+# A release with views of its own names its scripts' folder, its
+# constraints' folder and the files that these read besides
+VIEW_SCRIPTS ?= flow/views
+VIEW_SDC_DIR ?= constraints
+VIEW_EXTRA_DEPS ?=
+VIEW_DEPS := $(VIEW_SCRIPTS)/common.tcl flow/settings.tcl tools/layout_options.tcl $(VIEW_EXTRA_DEPS)
 export VIEWS_DIR
 
 VIEW_LEF := $(VIEWS_DIR)/$(DESIGN).lef
@@ -27,13 +32,13 @@ views: $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_SDC) $(VIEW_LIBERTY)
 # A view: stamp name, script, files written, other files read, and the
 # script's settings
 define view
-$(VIEW_STAMPS)/$(1).sha256: $(FINAL_DB) flow/views/$(2).tcl $(4) $(VIEW_DEPS) FORCE
-	$$(call write_stamp,$(strip $(5) $(LAYOUT_RUN) flow/views/$(2).tcl))
+$(VIEW_STAMPS)/$(1).sha256: $(FINAL_DB) $(VIEW_SCRIPTS)/$(2).tcl $(4) $(VIEW_DEPS) FORCE
+	$$(call write_stamp,$(strip $(5) $(LAYOUT_RUN) $(VIEW_SCRIPTS)/$(2).tcl))
 
 $(3) &: $(VIEW_STAMPS)/$(1).sha256
 	mkdir -p $(VIEWS_DIR)/logs
 	rm -f $(VIEWS_DIR)/logs/$(1).log
-	$(5) $(TIMED) $(VIEWS_DIR)/logs/$(1).log $(LAYOUT_RUN) flow/views/$(2).tcl >> $(VIEWS_DIR)/logs/$(1).log 2>&1
+	$(5) $(TIMED) $(VIEWS_DIR)/logs/$(1).log $(LAYOUT_RUN) $(VIEW_SCRIPTS)/$(2).tcl >> $(VIEWS_DIR)/logs/$(1).log 2>&1
 endef
 
 $(eval $(call view,lef,lef,$(VIEW_LEF)))
@@ -41,7 +46,7 @@ $(eval $(call view,netlist,netlist,$(VIEW_NETLIST)))
 $(eval $(call view,parasitics,parasitics,$(VIEW_SPEF)))
 $(foreach mode,$(VIEW_MODES),$(eval $(call view,constraints_$(mode),constraints,\
   $(VIEWS_DIR)/$(DESIGN)_$(mode).sdc $(VIEWS_DIR)/model/$(mode).sdc,\
-  constraints/$(mode).sdc constraints/common.sdc $(SDC_HELPER) $(VIEW_SPEF),VIEW_MODE=$(mode))))
+  $(VIEW_SDC_DIR)/$(mode).sdc $(VIEW_SDC_DIR)/common.sdc $(SDC_HELPER) $(VIEW_SPEF),VIEW_MODE=$(mode))))
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view,timing_model_$(mode)_$(corner),timing_model,\
   $(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib,\
   $(VIEWS_DIR)/model/$(mode).sdc $(VIEWS_DIR)/$(DESIGN)_$(corner).spef,VIEW_MODE=$(mode) VIEW_CORNER=$(corner)))))
@@ -69,7 +74,7 @@ check-liberty-$(1)-$(2): $(VIEW_NETLIST) $(VIEWS_DIR)/$(DESIGN)_$(2).spef $(VIEW
   $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).lib
 	@mkdir -p $(CHECK_DIR)/liberty
 	@echo "== liberty $(1) $(2)"
-	@export CHECK_CORNER=$(2) CHECK_WORK=$(CHECK_DIR)/liberty/$(1)_$(2) CHECK_SDC=$(VIEWS_DIR)/model/$(1).sdc \
+	@export CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_CORNER=$(2) CHECK_WORK=$(CHECK_DIR)/liberty/$(1)_$(2) CHECK_SDC=$(VIEWS_DIR)/model/$(1).sdc \
 	  CHECK_NETLIST=$(VIEW_NETLIST) CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(2).spef \
 	  CHECK_LEF=$(HANDOFF_DIR)/$(DESIGN).lef CHECK_LIBERTY=$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).lib; \
 	  log=$(CHECK_DIR)/liberty/$(1)_$(2).log; \

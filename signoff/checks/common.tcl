@@ -1,6 +1,9 @@
 # Shared parts of the project's own layout checks
 
 source flow/settings.tcl
+if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
+  source $::env(CHECK_SETTINGS)
+}
 
 set faults 0
 

@@ -1,0 +1,104 @@
+# Sign-off configuration of release 1.4: release 1.1's RTL at 1.25 GHz in
+# the outline of releases 1.0 to 1.2, with the grade's locked limits and
+# goals
+include = "signoff/pnc_14.limits.toml"
+name = "pnc_14"
+design = "speed/design.json"
+
+[files]
+synth = "build/speed/synth/pnc.v"
+def = "build/speed/flow/final.def"
+gds = "build/speed/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["speed/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["speed/constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/eco/src/tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/src/tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
+# The hub keeps the placement sites, pins and power pins of releases 1.0
+# to 1.2 and changes only its clock and the block's views
+[frozen]
+start = "build/r12/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 10 GBd hub places release 1.4 where release 1.2 stood, on the same pins and outline"
+
+# Spare cells for the hub's metal-only changes: their logic outputs are
+# open and their inputs tied, and the spare flops hold a tied D
+[[allow]]
+what = "constant_output"
+names = ["spare_*"]
+reason = "spare cells for metal-only changes, inputs tied to tie cells and outputs open until an ECO connects them"
+
+# Clock-domain crossings: those of release 1.0; the new transfer bit and
+# configuration bit fall under the transfer register's entry
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.apply_request", "u_ring.command_request", "u_ring.fetch_request", "u_ctrl.apply_ack", "u_ctrl.command_ack", "u_ctrl.fetch_ack", "u_ctrl.config_needed"]
+reason = "request and acknowledge toggles of the apply, command and fetch channels, and the core's configuration request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.xfer_*"]
+to = ["u_ctrl.cfg_*", "u_ctrl.history_arm", "u_ctrl.history_trigger", "u_ctrl.fetch_kind", "u_ctrl.fetch_address"]
+reason = "the transfer register, squelch bit included, changes only when an apply, command or fetch starts with none in flight; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.fetch_word", "u_ctrl.fetch_not_frozen"]
+to = ["u_ring.fetch_data", "u_ring.fetch_not_frozen"]
+reason = "the fetched word is held until its acknowledge toggle has crossed; the ring loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ctrl.u_sync_reset.stage"]
+modes = ["func"]
+reason = "core reset pin, released through the three-stage core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring.u_sync_reset.stage"]
+modes = ["func"]
+reason = "ring reset pin, released through the two-stage ring reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ctrl.u_sync_reset.stage[2]", "u_ring.link_hold", "u_ring.u_sync_core_reset.stage[1]", "u_ring.u_sync_reset.stage[1]"]
+modes = ["func"]
+reason = "each domain's reset sent to the other side, where it clears a local reset synchronizer that closes that side's channel ends"
+
+# Hand-off views of release 1.4
+[[rebuilt]]
+committed = "handoff/1.4/pnc.lef"
+built = "build/speed/views/pnc.lef"
+
+[[rebuilt]]
+committed = "handoff/1.4/pnc_*.lib"
+built = "build/speed/views/pnc_*.lib"
+
+[[rebuilt]]
+committed = "handoff/1.4/pnc_*.sdc"
+built = "build/speed/views/pnc_*.sdc"
