@@ -57,6 +57,82 @@ The built files are not kept in the repository. Built from this commit at
 The two SPEF files are one extraction, since ASAP7 has one set of
 extraction rules.
 
+Results
+=======
+
+From the whole sign-off run r07 on the layout built from commit 763241f,
+and from the own checks on the same layout (``make checks``), unless the
+row says otherwise. Run r08 built release 1.0 (tag ``v1.0``, commit
+7a4c6e8) again from a clean checkout, and ``make signoff`` and the release
+run both ended ``SIGNOFF PASS`` with the same figures and built files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+   * - Core clock at SS, 0.63 V, 100 C, 5% OCV
+     - 1.125 GHz, setup uncertainty 25 ps
+     - setup slack +36.0 ps, TNS 0
+   * - Hold at SS and FF
+     - uncertainty 8 ps
+     - +24.1 ps (SS), +7.5 ps (FF)
+   * - Ring clock
+     - 200 MHz, setup uncertainty 150 ps
+     - worst setup slack +2.360 ns (SS), worst hold +7.5 ps (FF), from the
+       timing reports of r10, whose built files equal r07's
+   * - Port budgets
+     - symbols in 400 ps, out 355 ps, advance enable 490 ps, ring 2.0 ns
+     - met, with a port register skew of 8.2 ps (limit 30 ps)
+   * - Throughput
+     - 16 symbols per enabled cycle
+     - 16 (bench workload)
+   * - Stall simulation
+     - bit-identical to the gap-free run
+     - passes (bench run ``stall``)
+   * - PLL loop delay
+     - at most 7 cycles
+     - 6 (bench and netlist count)
+   * - Starting utilization
+     - 56%
+     - 55.9%, and 58.9% after routing
+   * - Outline
+     - about 1.4 times as tall as wide, die at most 13,570 um2
+     - core 96.55 x 135.27 um (1.401), die 98.71 x 137.43 um (13,566 um2)
+   * - SLVT share
+     - at most 28% of cells
+     - 13.9%
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.05% (7.4 mV) on VDD
+   * - Routing layers
+     - signals M1 to M7, power on M8 and M9
+     - signals on M2 to M7, power straps on M8 and M9
+   * - Cells
+     - about 50,000 placed (estimate)
+     - 35,739 after synthesis and 39,620 placed, with TONE_TAPS 16 (the
+       specification's section on cells by unit accounts for the
+       difference)
+   * - Power at TT on the workload
+     - \-
+     - 71.9 mW (estimate, since the memories' views are typical only)
+   * - Clock trees, extracted at SS
+     - \-
+     - ``clk`` 221 ps mean insertion and 13.5 ps skew, ``ring_clk`` 115 ps
+       (own check and ``make reports``)
+   * - Hold margin kept for the hub
+     - at least 6 ps at FF (the specification's budget)
+     - 7.5 ps
+   * - Liberty models against flat timing of the netlist and SPEF
+     - within 5 ps
+     - 0.5 ps at most
+
+The RTL was frozen at commit 094dbe6, with the outline above (56% of the
+scan-mapped cell area and the macros). After the freeze an RTL change
+needs a reason from a report, a review or a failing test. Flat timing
+across a hierarchy does not apply, since the block is one flat level.
+
 Checks that passed
 ==================
 

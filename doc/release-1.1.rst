@@ -7,6 +7,17 @@ release 1.0's routed layout. The hub swaps the views of a placed 1.0 block
 for those of 1.1 without moving anything: ports, pins, outline and the
 placement of every 1.0 cell are kept, and the LEF is the same file. With
 squelch at 0 the block behaves as 1.0, except that the ID reads 0x504E4302.
+With the bit set, every output vector whose phase was taken while the PLL
+was out of lock leaves the block as zero, so that the demapper does not
+adapt on symbols rotated by a wrong phase.
+
+.. image:: layout_eco.png
+   :width: 400
+
+The picture (``make eco-picture``) marks the ECO's 64 cells on the layout:
+the ring node's decode and new bits along the north edge, the comparator,
+the carried lock and the squelch gate beside the PLL, one keep gate at
+each slice's keep root, and buffers at the ends of the long scan hops.
 
 What is delivered
 =================
@@ -63,6 +74,55 @@ The built files are not kept in the repository. Built from this commit at
 
 The two SPEF files are one extraction, since ASAP7 has one set of
 extraction rules.
+
+Results
+=======
+
+From run r10, ``make signoff`` on a clean checkout of commit 4a05dcf. The
+ECO's development and its first whole run are in run r09.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.1
+   * - Core clock at SS, 5% OCV
+     - 1.125 GHz, setup uncertainty 25 ps
+     - setup slack +36.0 ps, TNS 0
+   * - Hold at SS and FF
+     - uncertainty 8 ps
+     - +24.3 ps (SS), +7.5 ps (FF)
+   * - Ring clock
+     - 200 MHz, setup uncertainty 150 ps
+     - worst setup slack +2.356 ns (SS), worst hold +7.5 ps (FF)
+   * - Frozen against 1.0
+     - ports, pins, pin order, outline, placement of every start cell,
+       clock trees with only the new flops added
+     - passes, 7 of 7 items, with 0 start cells moved or resized
+   * - Cells added
+     - at most 140 (twice the estimate of 70)
+     - 64, of which 6 flops and 10 scan buffers
+   * - Nets routed again
+     - at most 300
+     - 134
+   * - Equivalence
+     - ECO netlist equal to the resynthesized patched RTL and to the RTL
+     - both pass (2,631 s at patience 12), and ``make eco-equiv`` proves
+       the final netlist equal to the patched RTL in full (r12)
+   * - Testbench
+     - 1.0's eleven runs and the squelch run, RTL and gate level
+     - 16 of 16 and 24 of 24 items pass
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.05% on VDD
+   * - Power at TT on the workload
+     - \-
+     - 71.88 mW (estimate, as for 1.0)
+   * - Scan chains
+     - through every chain
+     - 772 or 773 flops on chains 0 to 6 and 542 on chain 7, scan shift
+       passes
 
 Checks that passed
 ==================

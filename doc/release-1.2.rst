@@ -9,6 +9,14 @@ order, the outline and the LEF are 1.1's, and the ``clk`` insertion and
 pin load in the Liberty views stay within the hand-off's bounds of 1.1's.
 The interface arcs of the views do not (What stays open).
 
+The ``clk`` tree has a trunk down the middle of the core, a branch buffer
+for every six clock gates of a region, one leaf level behind each gate,
+and a balance of gate and leaf sizes. The picture (``make r12-picture``)
+shows the cells by unit and the regions.
+
+.. image:: layout_units_12.png
+   :width: 400
+
 What is delivered
 =================
 
@@ -99,9 +107,30 @@ from a clean checkout with the same sums.
    * - ``clk`` skew at SS (sign-off)
      - 12.2 ps
      - 12.3 ps
-   * - ``clk`` insertion and pin load in the Liberty views
+   * - ``clk`` insertion in the Liberty views, min and max at the first
+       slew point
+     - 117.8 / 195.2 ps SS, 73.4 / 120.4 ps FF
+     - 111.1 / 190.4 ps SS, 74.5 / 117.4 ps FF, 6.8 ps off at most over
+       the whole tables (target within 10 ps)
+   * - ``clk`` pin capacitance at SS
+     - 9.55 fF
+     - 9.20 fF (target within 1 fF)
+   * - Setup at SS (shift)
      - \-
-     - within 10 ps and 1 fF of 1.1's
+     - +5,118 ps
+   * - Hold cells at the input ports
+     - 991
+     - 881
+   * - Unit regions
+     - \-
+     - 94.0% or more of each unit's cells in its region (history the
+       lowest, target at least 90%)
+   * - Pins, pin order, outline against 1.1
+     - \-
+     - unchanged (frozen, 4 of 4 items), the LEF byte for byte 1.1's
+
+Every limit of release 1.0 holds (r16, 29 checks passed and ``rebuilt``
+on the renewed views), and the die is 1.1's, 13,566 um2.
 
 Checks that passed
 ==================
@@ -139,9 +168,28 @@ What stays open
   so the own hand-off check fails: ``sym_out`` leaves earlier (on average
   28 ps at SS and 12.5 ps at FF at 20 ps slews and 5 fF) and ``sym_in``
   needs a longer hold (9.6 ps and 5.6 ps), because the regions put the
-  port registers at their pins. Matching every pin would cost about
-  0.12 mW and 500 cells, which the power and hold-cell targets do not
-  leave room for. The hub times these ports with 1.2's views.
+  port registers at their pins. The ring, reset and scan pins' arcs
+  differ too, and ``ring_clk``'s insertion is 6.2 ps off 1.1's at SS,
+  1.2 ps beyond the 5 ps that the specification allows it. The hub times
+  these ports with 1.2's views.
+
+  Three tries went at the hand-off timing. The root buffer at the clock
+  pin (r14, tries 1 to 4) gave views with a ``clk`` pin capacitance of
+  2.76 fF against 1.1's 9.55 fF and a maximum insertion 17 ps over 1.1's.
+  The root moved down the trunk until the pin's load was 1.1's, and the
+  ring clock's root likewise with 1.1's BUFx16f (r14, try 5, signed off
+  in r15), which brought the ``clk`` insertion and pin load within their
+  bounds, but the arcs still failed at most pins. The output ports'
+  buffers were kept out of hold repair (r15), and the hold cells on paths
+  from the input ports were kept when the routed layout's spare hold
+  cells came out (r16), since taking them out had raised ``sym_in``'s
+  hold time by 5 ps on average. The arcs stayed as in r15.
+
+  Not tried are delay cells to match every pin, which would take about
+  500 cells and 0.12 mW against the 224 hold cells and 0.08 mW of logic
+  power that the targets leave, and a designed clock offset at the port
+  registers, which the skew target (15 ps) and the insertion bound
+  (10 ps) rule out.
 - The memories have typical views only, as in 1.0 and 1.1, so power and IR
   drop are estimates.
 - The ECO stage's repair branch was not needed on this layout: after the

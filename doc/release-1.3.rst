@@ -10,6 +10,15 @@ are 1.1's. The outline, the pin places, the power pins, the clock
 insertion and the interface arcs are new, so the hub places it anew from
 its LEF and times it with its views.
 
+Three delay memories stand in one column and slice 0's in a second, the
+unit regions are packed to 60 to 72%, the power grid has M5 straps at
+2.7 um, and the ``clk`` tree is 1.2's design built for the new distances.
+The picture (``make r13-picture``) shows the cells by unit and the
+regions.
+
+.. image:: layout_units_13.png
+   :width: 400
+
 What is delivered
 =================
 
@@ -105,7 +114,26 @@ From run r21, whose built files are those above.
      - 14.2, 15.5 ps (own target at most 15: missed)
    * - Unit regions
      - 94.0% or more
-     - 93.3% or more
+     - 93.3% or more (delay_2 the lowest, target at least 90%)
+   * - Starting utilization, aspect
+     - 55.9%, 1.401
+     - 65.04%, 1.398, 1,660 sites by 464 rows (core 11,230.1 um2)
+   * - Setup at SS (shift)
+     - \-
+     - +5,033 ps
+   * - SLVT share of cells
+     - 13.9% (1.0)
+     - 12.1% (target at most 28%)
+   * - Routing
+     - 0 overflow
+     - 0 overflow after global routing (r20, r21), DRC and LVS pass
+   * - Equivalence with 1.1's RTL
+     - proved in full
+     - proved in full, 1,267 of 1,267 compare points (``make r13-equiv``,
+       454 s)
+   * - PLL loop delay, scan chains
+     - 6, 772/773 and 542 flops
+     - 6, 772/773 and 542 flops
 
 Checks that passed
 ==================
@@ -139,10 +167,18 @@ What stays open
 ===============
 
 - The own measure of ``clk`` skew is 15.5 ps against the specification's
-  15 ps (sign-off's figure is 14.2 ps, and its clock checks pass). Six
-  tries in r22 (resizing leaves and gates on the routed layout, and a finer
-  balance on the placement) did not bring it down: routing spreads a tree
-  balanced on the placement's estimate by about 5 ps.
+  15 ps (sign-off's figure is 14.2 ps, and its clock checks pass). The
+  earliest registers are slice 2's input port registers and the latest
+  the PLL's lock and step counters, each behind one leaf buffer. The tree
+  is balanced on the placement's estimate, where every group came within
+  5.1 ps of its aim, and routing spreads it by about 5 ps. Five trims on
+  the routed layout (r22, leaf buffers and clock gates resized one step
+  either way) all made it worse (17.4 to 26.5 ps), because the resized
+  cells' new places and wires move the arrivals more than their sizes do.
+  A finer balance on the placement's estimate (r22, sixth try) narrowed
+  the spread there from 13.8 to 10.2 ps but left 15.4 ps on the routed
+  layout. None was taken. Balancing the leaves on the global routes was
+  not tried.
 - Hold at FF is +7.3 ps, 1.3 ps above the hub's budget of 6 ps.
 - The memories have typical views only, as in earlier releases, so power
   and IR drop are estimates.
