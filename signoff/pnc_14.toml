@@ -44,12 +44,8 @@ start = "build/r12/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 10 GBd hub places release 1.4 where release 1.2 stood, on the same pins and outline"
 
-# Spare cells for the hub's metal-only changes: their logic outputs are
-# open and their inputs tied, and the spare flops hold a tied D
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells for metal-only changes, inputs tied to tie cells and outputs open until an ECO connects them"
+# The spare cells need no [[allow]]: their outputs are open, so structure
+# finds no constant output, and an entry that matches nothing fails
 
 # Clock-domain crossings: those of release 1.0; the new transfer bit and
 # configuration bit fall under the transfer register's entry

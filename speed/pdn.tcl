@@ -39,12 +39,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # over the memory carry it on to M8 directly, so the current does not run
 # sideways on M6 to the core's M7. The halo keeps the core's M7 out of the
 # column. At 1.25 GHz the drop peaked on VSS at the delay memories, whose
-# VSS straps on M9 stand 10 um to either side: M6 pairs every 1.35 um over
-# the memories, four times the core's, took the peak from 7.7 to 6.0 mV.
+# VSS straps on M9 stand 10 um to either side (7.7 mV in run r26); more M6
+# over them took it to 6.0 mV on that layout.
 define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.844
-add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.513
 add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
@@ -52,6 +51,20 @@ add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid memories -layers {M7 M8}
 
 pdngen
+
+# M6 pairs every 1.35 um over the memories, four times the core's. They
+# are a grid of their own, built once the others stand: in the memories'
+# grid they would cut the core's M6 straps at the memory column, and the
+# straps' sideways path towards VSS's M9 straps would be lost.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name memory_m6 -macro -cells $memory_masters -voltage_domains CORE \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid memory_m6 -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.513
+add_pdn_connect -grid memory_m6 -layers {M5 M6}
+add_pdn_connect -grid memory_m6 -layers {M6 M7} -cut_pitch {0.078 0.078}
+pdngen
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -1,7 +1,7 @@
 # Scan chains stitched by placement
 
 source speed/settings.tcl
-load_stage 4_global_place 0
+load_stage 4_spare_cells 0
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -11,7 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }
-proc dbu {value} {
+proc to_dbu {value} {
   return [expr {round($value * $::dbu)}]
 }
 proc inside {x y boxes} {
@@ -110,9 +110,9 @@ foreach row [$block getRows] {
   dict lappend rows_at [[$row getBBox] yMin] $row
 }
 proc row_at {x y} {
-  foreach row [dict get $::rows_at [dbu $y]] {
+  foreach row [dict get $::rows_at [to_dbu $y]] {
     set box [$row getBBox]
-    if {[dbu $x] >= [$box xMin] && [dbu $x] < [$box xMax]} {
+    if {[to_dbu $x] >= [$box xMin] && [to_dbu $x] < [$box xMax]} {
       return $row
     }
   }
@@ -120,9 +120,11 @@ proc row_at {x y} {
 }
 
 # Groups
-# Each group is laid out in rows of at most spare_row_width round its
-# spread point, so that its cells overlap one another as little as the
-# placed cells beside them. Legalizing then moves them only a little.
+# The unit regions and their groups are gone after global placement, and
+# a group made again for the spares alone would keep every other cell out
+# of its region when legalizing. The spares join no group: each group is
+# laid out in rows of at most spare_row_width round its spread point, well
+# inside the region, and legalizing moves them only a little.
 set clock_net [[$block findBTerm clk] getNet]
 set core [$block getCoreArea]
 set core_y [microns [$core yMin]]
@@ -188,10 +190,11 @@ dict for {region groups} $spare_groups {
       set cell_x [expr {$origin + round(($x - $line_width / 2 - $origin) / $site_width) * $site_width}]
       foreach inst $line {
         $inst setOrient [$row getOrient]
-        $inst setLocation [dbu $cell_x] [dbu $line_y]
+        $inst setLocation [to_dbu $cell_x] [to_dbu $line_y]
         $inst setPlacementStatus PLACED
         set cell_x [expr {$cell_x + [microns [[$inst getMaster] getWidth]]}]
         set spare_area [expr {$spare_area + [microns [[$inst getMaster] getWidth]] * $row_height}]
+        # The flops are marked after the tree, see mark_spares
         if {![[$inst getMaster] isSequential]} {
           $inst setDoNotTouch 1
         }
@@ -207,7 +210,7 @@ dict for {region groups} $spare_groups {
 set kinds [concat [lmap {level master} $spare_ties { string cat tie $level }] \
   [lmap {kind master count level} $spare_kinds { set kind }]]
 set total_area [tcl::mathop::+ {*}[dict values $cell_area]]
-puts [format "%-8s %6s %6s%s %6s" region groups area [join [lmap kind $kinds { format %6s $kind }] ""] cells]
+puts [format "%-8s %6s %6s%s %6s" region groups share [join [lmap kind $kinds { format %6s $kind }] ""] cells]
 set total 0
 dict for {region groups} $spare_groups {
   set sum 0

@@ -60,10 +60,11 @@ $(eval $(call speed_stage,1_floorplan,floorplan,$(SPEED_SYNTH)))
 $(eval $(call speed_stage,2_pdn,pdn,$(SPEED_FLOW_DIR)/1_floorplan.odb))
 $(eval $(call speed_stage,3_scan_swap,scan_swap,$(SPEED_FLOW_DIR)/2_pdn.odb))
 $(eval $(call speed_stage,4_global_place,global_place,$(SPEED_FLOW_DIR)/3_scan_swap.odb))
-$(eval $(call speed_stage,5_scan_stitch,scan_stitch,$(SPEED_FLOW_DIR)/4_global_place.odb))
+$(eval $(call speed_stage,4_spare_cells,spare_cells,$(SPEED_FLOW_DIR)/4_global_place.odb,speed/spare_settings.tcl))
+$(eval $(call speed_stage,5_scan_stitch,scan_stitch,$(SPEED_FLOW_DIR)/4_spare_cells.odb))
 $(eval $(call speed_stage,6_detail_place,detail_place,$(SPEED_FLOW_DIR)/5_scan_stitch.odb,flow/report.tcl))
 $(eval $(call speed_stage,7_clock_tree,clock_tree,$(SPEED_FLOW_DIR)/6_detail_place.odb))
-$(eval $(call speed_stage,8_tree_repair,tree_repair,$(SPEED_FLOW_DIR)/7_clock_tree.odb,flow/report.tcl))
+$(eval $(call speed_stage,8_tree_repair,tree_repair,$(SPEED_FLOW_DIR)/7_clock_tree.odb,flow/report.tcl speed/spare_settings.tcl))
 $(eval $(call speed_stage,9_global_route,global_route,$(SPEED_FLOW_DIR)/8_tree_repair.odb,flow/report.tcl))
 $(eval $(call speed_stage,10_detail_route,detail_route,$(SPEED_FLOW_DIR)/9_global_route.odb,flow/report.tcl))
 $(eval $(call speed_stage,11_finish,finish,$(SPEED_FLOW_DIR)/10_detail_route.odb))
@@ -88,7 +89,8 @@ speed-views: speed-final
 # the release's own synthesis
 speed-equiv: speed-synth speed-final
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(SPEED_FLOW_DIR)/13_final.v EQUIV_RTL="$(SPEED_RTL)" \
-	  EQUIV_HINTS=$(SPEED_SYNTH_DIR)/stages EQUIV_OUT=$(BUILD)/equiv_speed
+	  EQUIV_HINTS=$(SPEED_SYNTH_DIR)/stages EQUIV_OUT=$(BUILD)/equiv_speed \
+	  EQUIV_EXTRA_LIBS=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 
 # Hold cells by class and the clock trees, on the final layout
 speed-reports: speed-final
@@ -140,5 +142,7 @@ SPEED_OWN_CHECKS = $(OWN_CHECKS) check-regions
 
 speed-checks: $(ECO_SRC)/done speed-gds speed-views
 	$(MAKE) --no-print-directory checks $(SPEED_LEVEL) CHECK_LEVEL=pnc_14 OWN_CHECKS="$(SPEED_OWN_CHECKS)"
+
+include speed/ci.mk
 
 endif

@@ -6,6 +6,11 @@ load_stage 7_clock_tree 1 both
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
+# The spare cells stay out of the repairs from here on, the flops too now
+# that the chains and the tree have wired them
+source speed/spare_settings.tcl
+puts "Spare cells marked: [mark_spares $block]"
+
 # Port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $func_sdc
