@@ -112,6 +112,7 @@ eco-signoff: eco
 # its synthesized netlist
 CI_STEPS += ci-eco-model ci-eco-early
 CI_BACKGROUND += ci-eco-function
+CI_PREPARE += eco-synth
 .PHONY: ci-eco-model ci-eco-function ci-eco-early
 
 ci-eco-model: $(ECO_SRC)/done

@@ -2,8 +2,8 @@
 # synthesized netlist with the floorplan check on the stitched placement,
 # and the early sign-off of its configuration on that placement's DEF
 
-CI_STEPS += ci-r13-floorplan ci-r13-early
-.PHONY: ci-r13-floorplan ci-r13-early
+CI_PARALLEL += ci-r13
+.PHONY: ci-r13 ci-r13-floorplan ci-r13-early
 
 R13_PLACED := $(R13_FLOW_DIR)/5_scan_stitch
 
@@ -15,3 +15,8 @@ ci-r13-early: eco-synth $(R13_PLACED).odb
 	signoff run signoff/pnc_13.toml --early $(R13_PLACED).def --out $(SIGNOFF_OUT)/r13_early \
 	  > $(CI_DIR)/r13_early.out 2>&1; cat $(CI_DIR)/r13_early.out
 	$(call SIGNOFF_PARTIAL,$(CI_DIR)/r13_early.out)
+
+# Both in one stream, beside the other releases' steps
+ci-r13:
+	$(MAKE) --no-print-directory ci-r13-floorplan
+	$(MAKE) --no-print-directory ci-r13-early

@@ -203,7 +203,17 @@ SIGNOFF_OUT ?= build/signoff
 CI_STEPS := ci-ring8 ci-place ci-equiv ci-early ci-floorplan
 CI_BACKGROUND := ci-function
 
-.PHONY: ci ci-model ci-function $(CI_STEPS)
+# Streams of a release's own layout run side by side with the steps above,
+# each at a pinned thread count, once the netlists that they share are
+# built one after the other
+CI_PARALLEL :=
+CI_PARALLEL_THREADS := 4
+CI_PREPARE := synth
+
+.PHONY: ci ci-model ci-prepare ci-function $(CI_STEPS)
+
+ci-prepare:
+	$(MAKE) --no-print-directory $(CI_PREPARE)
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -216,10 +226,17 @@ ci:
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory ci-model > $(CI_DIR)/ci-model.log 2>&1; \
 	step ci-model $$? $$(($$(date +%s) - start)); \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-prepare > $(CI_DIR)/ci-prepare.log 2>&1; \
+	step ci-prepare $$? $$(($$(date +%s) - start)); \
 	function_start=$$(date +%s); \
 	jobs=""; \
 	for name in $(CI_BACKGROUND); do \
 	  $(MAKE) --no-print-directory $$name > $(CI_DIR)/$$name.log 2>&1 & jobs="$$jobs $$name:$$!"; \
+	done; \
+	for name in $(CI_PARALLEL); do \
+	  $(MAKE) --no-print-directory $$name THREADS=$(CI_PARALLEL_THREADS) > $(CI_DIR)/$$name.log 2>&1 & \
+	  jobs="$$jobs $$name:$$!"; \
 	done; \
 	for name in $(CI_STEPS); do \
 	  start=$$(date +%s); \

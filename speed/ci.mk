@@ -1,0 +1,24 @@
+# CI of release 1.4: its synthesis, floorplan, global placement, spare
+# cells and chains, with the floorplan and region checks on the stitched
+# placement, and the early sign-off of its configuration on that
+# placement's DEF
+
+CI_PARALLEL += ci-speed
+CI_PREPARE += speed-synth
+.PHONY: ci-speed ci-speed-floorplan ci-speed-early
+
+SPEED_PLACED := $(SPEED_FLOW_DIR)/5_scan_stitch
+
+ci-speed-floorplan: speed-synth $(SPEED_PLACED).odb
+	$(MAKE) --no-print-directory check-floorplan check-regions $(SPEED_LEVEL) CHECK_STAGE=5_scan_stitch
+
+ci-speed-early: speed-synth $(SPEED_PLACED).odb
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/pnc_14.toml --early $(SPEED_PLACED).def --out $(SIGNOFF_OUT)/speed_early \
+	  > $(CI_DIR)/speed_early.out 2>&1; cat $(CI_DIR)/speed_early.out
+	$(call SIGNOFF_PARTIAL,$(CI_DIR)/speed_early.out)
+
+# Both in one stream, beside the other releases' steps
+ci-speed:
+	$(MAKE) --no-print-directory ci-speed-floorplan
+	$(MAKE) --no-print-directory ci-speed-early
