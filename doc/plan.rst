@@ -1468,3 +1468,211 @@ The sign-off configuration holds the locked goals; the own checks of
 ``make r13-checks`` cover the outline, pins, memories, keep-outs and
 regions, the utilization and aspect, SLVT share, loop delay, skew, scan
 chains, four-state reset, the ring of eight and the hand-off views.
+
+Release 1.4: speed grade at 1.25 GHz
+====================================
+
+The hub's next grade runs its leaf channels at 10 GBd, eight symbols per
+polarization per cycle, so ``clk`` runs at 1.25 GHz: a period of 800 ps
+against 889 ps. Release 1.4 is release 1.1's function, cycle for cycle,
+closed at that clock in the outline of releases 1.0 to 1.2, so that the hub
+keeps its placement sites, pins and power pins and changes only its clock
+and the block's views. It is a new implementation from 1.1's RTL,
+synthesized anew at 800 ps, to GDS. Its scripts, settings, constraints and
+make rules are in ``speed/``, its build folder is ``build/speed``, and
+``signoff/pnc_14.toml`` signs it off against the locked limits of the
+grade, which stand alone: 1.0's limits with ``clk`` at 0.8 ns in ``func``,
+the symbol ports' budgets at the new period, and the grade's goals. The
+release has its own design description (``speed/design.json``) with
+``clk`` at 0.8 ns, from which the bench and the power check take the
+period. Modes, macros, crossings, inserted ports and power workload are
+1.2's.
+
+Budgets
+-------
+
+The hub's neighbours run at the same clock, so the symbol ports keep their
+shares of the period: ``sym_in`` 360 ps (45%), ``adv_en`` 441 ps (55%),
+``sym_out`` 320 ps (40%), each with a minimum of 0. The ring ports keep
+2.0 ns of the 5 ns ring period, and scan shift runs both clocks at 100 MHz.
+Setup uncertainty stays 25 ps (jitter and margin, not a share of the
+period), hold uncertainty 8 ps, OCV 5%. Inside the block this leaves
+``sym_in`` pin to port register 800 - 360 - 25 = 415 ps, ``adv_en`` to
+``adv_q`` 334 ps, port register to ``sym_out`` 455 ps, and about 530 ps from
+``adv_q`` to the farthest enable. The constraints in
+``speed/constraints/`` are arranged by clock and interface: the clocks of
+each mode (``clocks_func.sdc``, ``clocks_shift.sdc``), the shared part
+(``common.sdc``: tree, drivers and loads, variation, crossings), the
+port budgets (``ports_func.sdc``) and the reset release
+(``resets_func.sdc``), gathered by ``func.sdc`` and ``shift.sdc``.
+
+Release 1.2 closed at +27.0 ps, so the +10 ps goal at 800 ps takes
+88.9 - 27.0 + 10 = 72 ps out of the worst paths. At 1.125 GHz these are the
+derotators' multiplies, the tone filter's coefficient products and the
+paths into the interpolator's second stage, each a scan flop's clock to
+output of 66 to 81 ps and then chains of full adders, mostly LVT; the
+PLL's phase detector products are a fourth. An SLVT cell is 17 to 19%
+faster than its LVT twin at SS (FAx1 38 against 47 ps), so Vt alone does
+not cover a class.
+
+How the period is reached
+-------------------------
+
+Each step is judged on the estimate after the clock tree and its timing
+repair, with scan flops, clock gates, OCV and uncertainty in, which came
+within 5 ps of sign-off in 1.2 and 1.3. The timing after detailed
+placement with ideal clocks reads about 100 ps worse in this flow and
+decides nothing.
+
+1. Synthesis at 800 ps (``tools/`` holds the script). Registers keep their
+   names and polarity for the equivalence check, the late derate of 1.10
+   on cells stays as room for the tree and the wires, LVT flops and tie
+   cells are taken first and SLVT logic is allowed, as in every release.
+   The effort is the high one: at 800 ps the medium effort gave 37,474
+   cells and the high one 35,632, both meeting the clock by synthesis'
+   own estimate of the layout, so the smaller netlist is taken. The first
+   synthesis has 35,632 cells, 17.6% of them SLVT, and 5,067 um2 of cells
+   (6,892.9 um2 with the memories).
+2. Faster flops on the multipliers' operand registers. The scan swap
+   (``speed/scan_swap.tcl``) gives the sine and cosine registers, the
+   symbols read from the delay lines, the filter's coefficients, the PLL
+   gain and the interpolator's fraction, and the PLL's and interpolator's
+   first-stage operands the SLVT scan flop: SDFHx3 where QN drives eight
+   pins or more, else SDFHx2. That is 602 of 5,950 scan flops.
+3. Placement on 1.2's floorplan with regions by 1.2's membership rule,
+   their boxes re-derived from the new netlist (below).
+4. RTL changes only if the estimate after the tree's repair is still below
+   +10 ps. It is not: the first layout (run r26) read +25.1 ps there, and
+   signed off at +32.9 ps. The RTL is 1.1's unchanged, no stage is added,
+   and no flop is added.
+
+Floorplan and regions
+---------------------
+
+Outline, macro places, keep-outs, pins and power pins are 1.2's
+(``speed/floorplan.tcl`` is 1.2's script); the frozen check of ``pnc_14``
+holds ports, pins, pin order and outline against 1.2's final DEF.
+
+The units' cell areas of the new netlist, placed and repaired behind the
+tree (run r26, ``speed/unit_areas.tcl``), are within 4% of 1.2's: the tone
+path 2,252 um2 (1.2: 2,217), the slices 642 to 659 um2 (634 to 649), the
+north region's units 581 um2 (589), the strip's 321 um2 (334). Each region
+is sized to hold its units' cells and its spare cells at the fill at which
+1.2 placed its own: 64.7% in the slices and 61.7% in the tone path. The
+fullest slice (659 + 4 um2 over 31.3 um bands) sets the slice column's
+west edge at x 64.88, 1.42 um west of 1.2's; the tone path takes the rest
+of the width to x 64.88 and grows south to y 10.61 for the 3,677 um2 that
+it needs. The strip, whose width the delay column sets, and the north
+region keep 1.2's shapes against the new edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - 1.4's cells and spares (um2)
+     - Box area (um2)
+     - Fill (1.2)
+   * - strip
+     - 1.08, 1.08 to 8.27, 136.35
+     - 328
+     - 973
+     - 34% (34%)
+   * - tone
+     - 20.63, 10.61 to 64.88, 93.70
+     - 2,249
+     - 3,677
+     - 61% (62%)
+   * - slice_0 to slice_3
+     - x 64.88 to 97.63; y 1.08, 32.40, 63.70, 95.00, 126.30
+     - 650 to 665
+     - 1,025
+     - 63 to 65% (65 to 66%)
+   * - north
+     - 47.00, 126.30 to 97.63, 136.35 and 47.00, 93.70 to 64.88, 126.30
+     - 592
+     - 1,092
+     - 54% (52%)
+
+(Cells and spares as placed after the tree's repair in run r27.) The
+placement settings are 1.2's.
+
+Power grid
+----------
+
+The current rises with the clock, about 11%, and with the faster cells,
+so 1.2's drop of 1.03% would pass the block's share of 1.05%. The grid is
+1.2's with two reinforcements inside the core; M8, M9 and the M9 pins
+stay as they were. The core's M5 runs at 2.7 um in place of 5.4 um, as in
+1.3, so that no point of the thin M1 and M2 rails lies more than about
+1.4 um from a via. The first layout (r26) still dropped 1.093%, on VSS at
+the delay memories (7.65 mV at x 14.45 um; VDD 6.63 mV at the strip's
+memory clock buffers): the memories draw over half of the block's current,
+and VSS's M9 straps stand 10 um to either side of the memory column where
+VDD's runs over it. M6 pairs every 1.35 um over the memories, four times
+the core's, shorten the path from the memories' M5 straps to M7 and M8. In
+the memories' own grid they cut the core's M6 straps at the column, which
+left the drop at 1.060% (r27), so they are a grid of their own, built
+after the others. An estimate of the drop on r26's layout with them read
+6.0 mV on VSS and 5.2 mV on VDD.
+
+Clock tree
+----------
+
+``speed/clock_tree.tcl`` builds ``clk`` as 1.2 and 1.3 do: the root buffer
+(BUFx16f) under the clock pin, two half buffers, one branch buffer (BUFx16f)
+to at most six gates or stand-ins of one region, one leaf level behind each
+gate, the balance by sizes and delay cells, and the memories on a memory
+trunk buffer beside the root, each behind its own BUFx24. The insertion is
+not matched to 1.2's. The farthest registers lie about 180 um from the pin
+along the tree, as in 1.2; five stages at about 35 ps each and 30 to 40 ps
+of wire give about 205 to 215 ps at SS, and the root delay cells that
+matched 1.1's insertion in 1.2 are gone. The tree as built balanced at
+237 ps on the placement's estimate in r26 (1.2: 233.6 ps with its root
+delay cells), and the registers' mean arrival on the extracted layout was
+229.3 ps; the hub balances its tree against the insertion that 1.4's
+Liberty views give. ``ring_clk`` keeps its tree from the tree builder with
+1.0's root cell.
+
+The routed skew rose over the placement's estimate in 1.3 by about 5 ps,
+and r26 came out at 17.5 ps by the own measure, over the bound of 15 ps.
+
+Spare cells
+-----------
+
+The hub's metal-only changes need spare cells in the base layers.
+``speed/spare_cells.tcl`` places, after the global placement, 29 groups of
+14 LVT cells, named ``spare_<region>_<group>_<kind><n>``: a tie-low and a
+tie-high cell, three NAND2x1, three NOR2x1, two INVx1, a BUFx2, an AO22x1
+as the 2:1 mux (the kit has no mux cell; the select's other polarity takes
+one of the group's inverters), an AO22x1 and an SDFHx1 scan flop. That is
+406 cells and 40.6 um2, 1.0% of the placed cells. The groups are shared
+out by the regions' cell area and placed on a grid of spread points in
+each region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+   * - strip
+     - 2
+   * - tone
+     - 12
+   * - slice_0 to slice_3
+     - 3 each
+   * - north
+     - 3 (one under the north edge, two in the column beside the history
+       memory)
+
+The logic cells' inputs are tied to their group's tie cells and their
+outputs are open. Each spare flop has D tied low, SE on the scan enable
+and CLK on ``clk`` before the tree is built, so the tree hangs it on an
+ungated leaf of its region's branch; the scan stitch puts it in the chain
+of its stripe, and the chains stay balanced within one flop. The spares
+are marked against the repairs once the chains and the tree have wired
+them (the database refuses to connect a pin of a marked cell). With their
+outputs open no spare net is a constant, so sign-off's structure check
+finds nothing to list and the configuration has no ``[[allow]]`` entry for
+them: an entry that matches nothing fails. The spares count in cells,
+cell area and power.
