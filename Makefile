@@ -32,11 +32,13 @@ include tools/units.mk
 # A stage depends on a stamp that lists the hashes of its inputs and the
 # command that runs it. The stamp is rewritten only when that list changes,
 # so a stage is redone when its inputs' content changes, not their dates:
-# a fresh checkout over a surviving build folder redoes nothing.
+# a fresh checkout over a surviving build folder redoes nothing. The list
+# is written under a name of the shell's own, since the CI's streams look
+# at the shared stamps side by side.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # Synthesis
@@ -136,11 +138,11 @@ REPORTS := $(FLOW_DIR)/reports/hold_cells.txt $(FLOW_DIR)/reports/clock_trees.tx
 reports: $(REPORTS)
 
 $(FLOW_DIR)/reports/hold_cells.txt: $(FLOW_DIR)/13_final.odb flow/hold_report.tcl
-	REPORT_DB=$(FLOW_DIR)/13_final.odb REPORT_SPEF=$(FLOW_DIR)/12_eco.spef REPORT_OUT=$@ REPORT_LOGS=$(FLOW_DIR)/logs \
+	REPORT_SETTINGS=$(CHECK_SETTINGS) REPORT_DB=$(FLOW_DIR)/13_final.odb REPORT_SPEF=$(FLOW_DIR)/12_eco.spef REPORT_OUT=$@ REPORT_LOGS=$(FLOW_DIR)/logs \
 	  $(LAYOUT_RUN) flow/hold_report.tcl > $(FLOW_DIR)/logs/hold_report.log 2>&1
 
 $(FLOW_DIR)/reports/clock_trees.txt: $(FLOW_DIR)/13_final.odb flow/clock_report.tcl
-	REPORT_DB=$(FLOW_DIR)/13_final.odb REPORT_SPEF=$(FLOW_DIR)/12_eco.spef REPORT_OUT=$@ \
+	REPORT_SETTINGS=$(CHECK_SETTINGS) REPORT_DB=$(FLOW_DIR)/13_final.odb REPORT_SPEF=$(FLOW_DIR)/12_eco.spef REPORT_OUT=$@ \
 	  $(LAYOUT_RUN) flow/clock_report.tcl > $(FLOW_DIR)/logs/clock_report.log 2>&1
 
 FORCE:

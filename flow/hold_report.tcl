@@ -1,6 +1,9 @@
 # Hold cells of a layout by class, and the modes and corners that need them
 
 source flow/settings.tcl
+if {[info exists ::env(REPORT_SETTINGS)] && $::env(REPORT_SETTINGS) ne ""} {
+  source $::env(REPORT_SETTINGS)
+}
 
 # Layout and parasitics
 # REPORT_DB names a database (.odb) or a DEF; REPORT_SPEF, if set, the
