@@ -1,5 +1,6 @@
-# Picture of release 1.2's cells coloured by unit, with the unit regions
-# klayout -zz -r relayout/picture_units.py -rd unit_map=FILE -rd png=FILE
+# Picture of release 1.4's cells coloured by unit, with the unit regions
+# and the spare cells, each drawn 1 um larger than it is so that it shows
+# klayout -zz -r speed/picture_units.py -rd unit_map=FILE -rd png=FILE
 
 import pya
 
@@ -23,6 +24,7 @@ colours = [
     ("clock_tree", 0xffd700, "clock tree"),
     ("none", 0xff00ff, "no unit"),
     ("memory", 0xc0c0c0, "memories"),
+    ("spare", 0x00ff00, "spare cells"),
 ]
 
 layout = pya.Layout()
@@ -55,6 +57,8 @@ with open(unit_map) as lines:
             area = box(x0, y0, x1, y1)
             top.shapes(region_layer).insert(frame(area, 0.35))
             top.shapes(legend).insert(pya.DText(label.split(":")[1], area.left + 1, area.top - 2))
+        elif label == "spare":
+            top.shapes(layer_of[label]).insert(box(x0, y0, x1, y1).enlarged(0.5, 0.5))
         else:
             top.shapes(layer_of[label]).insert(box(x0, y0, x1, y1))
 

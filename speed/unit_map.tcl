@@ -1,7 +1,8 @@
-# Unit of every placed cell by release 1.2's membership, and the regions,
-# for the unit picture
+# Unit of every placed cell by release 1.2's membership, the spare cells
+# and the regions, for the unit picture
 
 source speed/settings.tcl
+source speed/spare_settings.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $memory_lefs] {
@@ -29,6 +30,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set label memory
+  } elseif {[string match ${spare_prefix}_* $name]} {
+    set label spare
   } elseif {[dict exists $unit_of $name]} {
     set label [dict get $unit_of $name]
   } elseif {[is_placeable $inst]} {
