@@ -1,7 +1,7 @@
 # Detailed route
 
 source speed/settings.tcl
-load_stage 9_global_route 1 both
+load_stage 9_leaf_balance 1 both
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set reports $flow_dir/reports

@@ -52,7 +52,7 @@ $(SPEED_STAMP_DIR)/$(1).sha256: $(3) speed/$(2).tcl $(4) $(SPEED_STAGE_DEPS) FOR
 $(SPEED_FLOW_DIR)/$(1).odb: $(SPEED_STAMP_DIR)/$(1).sha256
 	mkdir -p $(SPEED_FLOW_DIR)/logs
 	rm -f $(SPEED_FLOW_DIR)/logs/$(1).log
-	FLOW_DIR=$(SPEED_FLOW_DIR) SYNTH_NETLIST=$(SPEED_SYNTH) \
+	FLOW_DIR=$(SPEED_FLOW_DIR) SYNTH_NETLIST=$(SPEED_SYNTH) EXTRACTION_HOOKS=tools/extraction_hooks.tcl \
 	  $(TIMED) $(SPEED_FLOW_DIR)/logs/$(1).log $(LAYOUT_RUN) speed/$(2).tcl >> $(SPEED_FLOW_DIR)/logs/$(1).log 2>&1
 endef
 
@@ -66,7 +66,8 @@ $(eval $(call speed_stage,6_detail_place,detail_place,$(SPEED_FLOW_DIR)/5_scan_s
 $(eval $(call speed_stage,7_clock_tree,clock_tree,$(SPEED_FLOW_DIR)/6_detail_place.odb))
 $(eval $(call speed_stage,8_tree_repair,tree_repair,$(SPEED_FLOW_DIR)/7_clock_tree.odb,flow/report.tcl speed/spare_settings.tcl))
 $(eval $(call speed_stage,9_global_route,global_route,$(SPEED_FLOW_DIR)/8_tree_repair.odb,flow/report.tcl))
-$(eval $(call speed_stage,10_detail_route,detail_route,$(SPEED_FLOW_DIR)/9_global_route.odb,flow/report.tcl))
+$(eval $(call speed_stage,9_leaf_balance,leaf_balance,$(SPEED_FLOW_DIR)/9_global_route.odb,tools/extraction_hooks.tcl))
+$(eval $(call speed_stage,10_detail_route,detail_route,$(SPEED_FLOW_DIR)/9_leaf_balance.odb,flow/report.tcl))
 $(eval $(call speed_stage,11_finish,finish,$(SPEED_FLOW_DIR)/10_detail_route.odb))
 $(eval $(call speed_stage,12_eco,eco,$(SPEED_FLOW_DIR)/11_finish.odb,flow/report.tcl))
 $(eval $(call speed_stage,13_final,final,$(SPEED_FLOW_DIR)/12_eco.odb))
