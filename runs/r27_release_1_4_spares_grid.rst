@@ -79,8 +79,8 @@ iterations took that to 39, 1 and then 0. Usage at the end: M2 to M7 13.0,
 2.3 ps against r27 and at sign-off by 6.4 ps, which leaves 16 ps over the
 goal.
 
-Own checks on r28 (a make of ``checks`` on these folders): all pass but
-the clock tree, 17.1 ps of skew against 15 ps. Hold cells by class
+The own clock-tree check on r28's extraction read 17.1 ps of skew against
+15 ps; the other own checks were not run on r28. Hold cells by class
 (``make reports`` on r28): 1,643 in all, 951 at input ports, 219 at memory
 inputs, 213 on scan inputs, 176 between registers, 54 at output ports and
 30 on untimed endpoints.
