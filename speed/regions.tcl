@@ -6,19 +6,22 @@
 # slices, 61.7% in the tone path. The fullest slice sets the slice column's
 # west edge, and the tone path takes the rest of its width and grows south
 # for the area it still needs. The strip, which the delay column's width
-# sets, and the north region keep 1.2's shapes against the new edges. The
-# delay column ends at x 18.63 and its halo at 20.63, the history memory's
-# halo spans x 26.28 to 47.00 above y 93.78, and the core ends at x 97.632
-# and y 136.35.
+# sets, and the north region keep 1.2's shapes against the new edges, but
+# for the north column's foot: it reaches down to y 90.00, since the
+# history recorder's cells gather at the history memory's corner and
+# 11.4% of them fell below the column in run r29. The delay column ends
+# at x 18.63 and its halo at 20.63, the history memory's halo spans x
+# 26.28 to 47.00 above y 93.78, and the core ends at x 97.632 and y
+# 136.35.
 
 set region_boxes {
   strip   {{1.08 1.08 8.27 136.35}}
-  tone    {{20.632 10.61 64.88 93.70}}
+  tone    {{20.632 10.61 64.88 90.00} {20.632 90.00 47.00 93.70}}
   slice_0 {{64.88 1.08 97.632 32.40}}
   slice_1 {{64.88 32.40 97.632 63.70}}
   slice_2 {{64.88 63.70 97.632 95.00}}
   slice_3 {{64.88 95.00 97.632 126.30}}
-  north   {{47.00 126.30 97.632 136.35} {47.00 93.70 64.88 126.30}}
+  north   {{47.00 126.30 97.632 136.35} {47.00 90.00 64.88 126.30}}
 }
 
 # Units in each region
