@@ -680,3 +680,105 @@ its verdicts and its flow. Each has been closed as below.
        in the same pending row as the arcs.
      - own check ``make check-handoff-liberty``, ring insertion margin
        -1.23 ps at SS in r17 and r19
+
+Release 1.4: speed grade at 1.25 GHz
+====================================
+
+Review of the plan
+------------------
+
+The plan's section on release 1.4 was read against the requirements, the
+locked limits of the released levels and the released design, with the
+figures worked by hand. Four serious faults and a set of minor notes were
+found; the plan was changed, and each case is covered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - A stage inside the derotator paid for by one pad register and one
+       cycle of the delay line's offset moves the tone sample one step
+       earlier at the phase detector: the loop closes on another sample, or
+       every apply, trigger and fetch lands one sample late and the
+       squelch's delay is one short.
+     - A stage on the tone path is paid for on the same side of the phase
+       detector, and a change is taken only if every locked run passes.
+     - No RTL change was needed (the estimate after the tree's repair was
+       +25.1 ps in r26 and +19.7 ps in r30): 1.4 is built from 1.1's RTL
+       unchanged. Sign-off of ``pnc_14`` runs the locked bench, every run
+       (16 of 16), and the own loop-delay check reads 6.
+   * - P2
+     - The first power goals left room for about 190 added flops, so the
+       plan's fallback of a register inside the derotator products could
+       not pass them.
+     - Goals derived as 1.2's at the clock rate plus 10%: logic at most
+       28.3 mW, clock network at most 6.0 mW; the derotators close by
+       faster launch flops, Vt and placement.
+     - Locked goals of ``pnc_14`` in r30; no flop added to the function,
+       29 spare flops added (release notes 1.4).
+   * - P3
+     - The RTL step was triggered by placed timing with ideal clocks, which
+       reads 90 to 100 ps worse here than after the tree's repair.
+     - Each step is judged on the estimate after the tree's repair.
+     - Runs r26 and r30: the estimate after the tree's repair beside the
+       ideal-clock figure and sign-off's for the same layout (r26: -97.9,
+       +25.1 and +32.9 ps).
+   * - P4
+     - Spare flops kept off the tree and out of the chains would be
+       unclocked register pins, which fail sign-off's constraint check and
+       the own placed and chain checks.
+     - Each spare flop is clocked from its region's ungated leaf, with D
+       tied, and stitched into its region's chain.
+     - Sign-off of ``pnc_14`` (constrained, structure, clocks); own checks
+       of r30 (chains of 776 or 777 flops with the spares, scan shift
+       through every chain, placed layout).
+   * - P5
+     - The plan asked for 60 to 70 ps where 72 ps are needed, named two
+       classes of paths where there are three, and the bench and the power
+       check would have taken 1.1's period from its design description.
+     - The plan states 72 ps, the three classes and the Vt gain, and 1.4
+       has its own design description with ``clk`` at 0.8 ns.
+     - Run r26: endpoints within 90 ps of the period by class after
+       detailed placement and after the tree's repair; sign-off's period
+       figure 0.8 ns and its power check on ``speed/design.json``.
+
+Review of release 1.3
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - Id
+     - Finding
+     - Fix
+     - Covered by
+   * - Q1
+     - The own clock-tree check printed the skew without a bound, so 1.3's
+       miss of 15 ps (15.5 ps) stood in no pending row and ``make
+       signoff`` read PASS for 1.3.
+     - The check holds each release's skew to the bound that its
+       specification states (15 ps for 1.2 to 1.4, none for 1.0 and 1.1)
+       and fails above it. The misses stand under ``pnc_13.clock_tree``
+       and ``pnc_12.clock_tree`` (1.2 is 15.4 ps over every flop, where
+       the clock report had read 12.7 ps without the registers behind
+       delay cells).
+     - Run r25: the check fails on 1.2 at 10 and at 15 ps and on 1.3 at
+       15 ps; ``make r13-checks`` reads OPEN on its row; 1.3's built files
+       unchanged.
+   * - Q2
+     - Release folders and run records shared numbers (``r13/`` is a
+       release, ``runs/r13_unit_regions.rst`` a run of 1.2).
+     - Release 1.4's files are in ``speed/`` and build in
+       ``build/speed``; the README maps each release to its folders.
+     - README, "Layout".
+   * - Q3
+     - The README had grown to 556 lines with every release's tables.
+     - The README is short and each release's detail stands in its release
+       notes.
+     - README (under 200 lines); release notes 1.0 to 1.4.

@@ -485,3 +485,94 @@ The scan chains are stitched by place on 1.3's layout. Chains 0 to 6 on
 and 6 invert; chain 7 on ``ring_clk`` holds 542 flops and does not invert
 (run r21). ``make r13-checks`` traces all eight from the layout. The Liberty views carry no power tables; the README's
 table of release 1.3 gives the power at TT on the workload.
+
+Release 1.4
+===========
+
+Release 1.4 is the speed grade for the 10 GBd hub: release 1.1's
+function, registers, ID (0x504E4302) and software interface, closed with
+``clk`` at 1.25 GHz in the outline of releases 1.0 to 1.2. The hub keeps
+the placement sites, pins and power pins of 1.2 and changes its clock, its
+port budgets and the block's views. The views are built by ``make
+speed-views`` into ``build/speed/views/``, the GDS by ``make speed-gds``
+into ``build/speed/flow/final.gds``, and the text views are kept in
+``handoff/1.4/``. The figures below are those of run r30.
+
+What does not change:
+
+- Outline, die (98.712 x 137.43 um), ports, pins, their places and order,
+  and the power pins on M9. Sign-off's frozen check holds ports, pins, pin
+  order and outline against 1.2's final layout, and 1.4's LEF differs from
+  1.2's only in its title line.
+- The function and registers, the reset and clock scheme, the ring clock
+  at 200 MHz, and the scan ports and modes (shift at 100 MHz).
+- The block's share of the hub's static drop: at most 1.05%.
+- The hold margin kept for the hub at the block's ports (at least 6 ps at
+  FF).
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.4 (r30)
+   * - ``clk`` period
+     - 888.889 ps
+     - 800 ps, setup uncertainty 25 ps
+   * - Port budgets (input, output delay at the pins)
+     - ``sym_in`` 400, ``adv_en`` 490, ``sym_out`` 355 ps
+     - ``sym_in`` 360, ``adv_en`` 441, ``sym_out`` 320 ps; ring 2.0 ns as
+       before
+   * - ``clk`` insertion in the Liberty views, min / max at the first slew
+     - 117.8 / 195.2 ps SS, 73.4 / 120.4 ps FF
+     - 110.4 / 216.1 ps SS, 66.5 / 129.5 ps FF
+   * - ``clk`` pin capacitance
+     - 9.20 fF SS
+     - 2.81 fF SS, 3.27 fF FF: the root buffer stands under the pin
+   * - ``ring_clk`` insertion, min / max at the first slew
+     - about 1.1's (82.9 / 92.3 ps SS)
+     - 71.5 / 79.3 ps SS, 43.7 / 48.8 ps FF; pin 3.96 fF SS
+   * - Interface arcs
+     - 1.2's views
+     - 1.4's views: the port registers sit at their pins, as in 1.2, and
+       the faster operand flops do not reach the ports
+   * - Power at TT on the workload
+     - logic 23.12 mW, clock network 4.89 mW
+     - see the release notes 1.4 (run r30)
+   * - Scan chains
+     - 772 or 773 flops on each ``clk`` chain
+     - 776 or 777 (the spare flops are in), chains 1, 2, 4, 5 and 6
+       invert; chain 7 on ``ring_clk`` 542 flops, not inverted
+   * - GDS, netlist, SPEF
+     - ``build/r12``
+     - ``build/speed/flow/final.gds``, ``build/speed/views/``
+   * - LEF, Liberty, constraints
+     - ``handoff/1.2/``
+     - ``handoff/1.4/``
+
+The ``clk`` insertion is not matched to 1.2's: the hub rebalances its tree
+for the new grade against 1.4's Liberty views. The memories are clocked
+about 95 ps ahead of the registers at SS, which is internal to the block.
+
+Spare cells
+-----------
+
+For metal-only changes the base layers hold 406 spare cells in 29 groups,
+named ``spare_<region>_<group>_<kind><n>``: in the strip 2 groups, in the
+tone path 12, in each slice region 3, in the north region 3. A group has a
+tie-low and a tie-high cell, three NAND2x1, three NOR2x1, two INVx1, a
+BUFx2, an AO22x1 meant as a 2:1 mux (the kit has no mux cell: its select's
+other polarity takes one of the group's inverters), an AO22x1 and an
+SDFHx1, all LVT. The logic cells' inputs are tied to the group's tie
+cells and their outputs are open. A change cuts a tie connection and
+routes the spare's pins on the signal layers; the tie cells then drive
+what remains.
+
+Each spare flop is clocked from its region's ungated ``clk`` leaf, has D
+tied low and sits in the scan chain of its place. A change that uses one
+keeps it in its chain, or stitches the chain past it, and changes the
+chain's length or inversion that the hub's test program expects; the
+unit picture of 1.4 (``doc/layout_units_14.png``) shows where the groups
+stand.

@@ -1635,7 +1635,27 @@ Liberty views give. ``ring_clk`` keeps its tree from the tree builder with
 1.0's root cell.
 
 The routed skew rose over the placement's estimate in 1.3 by about 5 ps,
-and r26 came out at 17.5 ps by the own measure, over the bound of 15 ps.
+and 1.4's first layouts came out at 17.5 and 17.1 ps by the own measure
+(r26, r28), over the bound of 15 ps. The leaves are therefore balanced
+again on the global routes, by ``speed/leaf_balance.tcl``, a stage between
+global and detailed routing. It times every leaf buffer's registers at SS
+as the own check does, on an estimate from the global routes that takes
+the kit's extraction rules (the plain estimate reads the clock 6 to 15 ps
+late against the extraction, most behind weak gates with long leaf
+wires). Each round tries every gate and stand-in one or two sizes either
+way, every leaf buffer one or two steps from BUFx3 to BUFx16f, and the
+kit's delay cells at the gates' inputs, measured on the routes; it picks
+the sizes that bring the registers nearest one aim, within the room that
+the paths near the setup floor and the worst hold leave, and routes the
+touched nets again. The setup floor is 14 ps on that estimate, which
+reads about 7 ps below the extraction, so about 20 ps stay at sign-off
+against the goal of 10 ps: the earliest group of registers
+(``u_pll.u_detect2_sum``) sits on the worst setup paths and can come later
+only at some setup. A path that still ends below the floor takes its
+leaf's group back to the sizes it had. In r29 the stage resized 245 leaf
+buffers and 100 gates and stand-ins and added 31 delay cells; the skew
+fell from 19.7 to 12.9 ps on the estimate and came out at 10.8 ps by the
+own measure on the extraction.
 
 Spare cells
 -----------
@@ -1676,3 +1696,80 @@ outputs open no spare net is a constant, so sign-off's structure check
 finds nothing to list and the configuration has no ``[[allow]]`` entry for
 them: an entry that matches nothing fails. The spares count in cells,
 cell area and power.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (r16, r17)
+     - Release 1.4
+   * - ``clk`` in ``func``
+     - 0.888889 ns
+     - 0.8 ns, setup uncertainty 25 ps, 5% OCV (locked limit)
+   * - Port budgets
+     - 400 / 490 / 355 ps
+     - ``sym_in`` 360, ``adv_en`` 441, ``sym_out`` 320 ps, minimum 0;
+       ring 2.0 ns (locked limits)
+   * - Setup slack at SS, both modes
+     - +27.0 ps
+     - at least +10 ps (locked goal)
+   * - Hold slack at FF, both modes
+     - +8.4 ps
+     - at least +6 ps, the hub's budget (locked goal)
+   * - Logic power at TT on the workload
+     - 23.12 mW
+     - at most 28.3 mW: 1.2's at the clock rate (25.7 mW) and 10% for
+       faster cells, their leakage and added flops (locked goal)
+   * - Clock network power at TT
+     - 4.89 mW
+     - at most 6.0 mW: 1.2's at the clock rate (5.43 mW) and 10% for
+       spare and added flops (locked goal)
+   * - Cell area, spare cells included
+     - 5,821 um2
+     - at most 6,700 um2 (locked goal)
+   * - Static IR drop
+     - 1.03%
+     - at most 1.05%, the block's share (locked goal)
+   * - Die area
+     - 13,566 um2
+     - 1.2's outline, at most 13,570 um2 (locked goal, frozen check)
+   * - SLVT share of placed cells
+     - 12.1% (1.3)
+     - at most 28%
+   * - PLL loop delay
+     - 6
+     - 6 (limit 7)
+   * - ``clk`` skew, own measure
+     - 15.4 ps over every flop (r25)
+     - at most 15 ps
+   * - Unit regions
+     - 94.0% or more
+     - at least 90% of each unit's cells in its region
+   * - Routing
+     - 0 overflow
+     - 0 overflow after global routing; sign-off DRC and LVS clean
+   * - Ports, pins, pin order, outline
+     - 1.1's
+     - 1.2's (frozen check)
+   * - Equivalence
+     - equal to 1.1's RTL
+     - equal to its synthesis, and proved equal in full to 1.1's RTL
+   * - Scan, reset, ring
+     - as 1.0
+     - shift through every chain with the spare flops, four-state reset,
+       ring of eight
+   * - Hand-off
+     - 1.2's views
+     - GDS, LEF, Liberty at SS and FF in both modes, netlist, SPEF and SDC
+       at 1.25 GHz; eight copies placed and routed to from the LEF
+
+The sign-off configuration holds the locked goals; the own checks of
+``make speed-checks`` cover the floorplan and chains, utilization, aspect,
+SLVT share, loop delay, skew against its bound, regions, scan shift,
+four-state reset, the ring of eight and the hand-off views. The hand-off
+check against 1.1's Liberty views is not among them: the hub times the
+grade with 1.4's own views.
+

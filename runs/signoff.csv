@@ -58,6 +58,26 @@ pnc_13,setup_slack_ns,0.034397
 pnc_13,synth_cells,35840
 pnc_13,timed_endpoints,25466
 pnc_13,wire_length_um,194153
+pnc_14,bench_cycles,3563
+pnc_14,bench_loop_delay,6
+pnc_14,bench_steady_end_ns,2850.3
+pnc_14,bench_steady_start_ns,475.9
+pnc_14,bench_symbols_per_cycle,16
+pnc_14,bench_workload_steps,2969
+pnc_14,cell_area_um2,5932.12
+pnc_14,core_area_um2,13060.6
+pnc_14,die_area_um2,13566
+pnc_14,excepted_endpoints,1483
+pnc_14,exceptions,14
+pnc_14,hold_slack_ns,0.008458
+pnc_14,logic_power_mw,26.6456
+pnc_14,max_delays_ns,15.8
+pnc_14,period_ns,0.8
+pnc_14,power_mw,76.986
+pnc_14,setup_slack_ns,0.026334
+pnc_14,synth_cells,35627
+pnc_14,timed_endpoints,25524
+pnc_14,wire_length_um,210340
 pnc_eco,bench_cycles,3507
 pnc_eco,bench_loop_delay,6
 pnc_eco,bench_steady_end_ns,3117.2
