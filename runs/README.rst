@@ -289,3 +289,59 @@ paths, the diagnosis and the fix.
      - 0
      - 0
      - 5,817
+   * - `r26 <r26_release_1_4_first_layout.rst>`_
+     - 4b81d1b
+     - release 1.4: first synthesis at 800 ps and layout, +25.1 ps after
+       the tree's repair; whole sign-off FAIL on IR (1.093%), structure,
+       rebuilt and record
+     - 39,618
+     - +32.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 5,924
+   * - `r27 <r27_release_1_4_spares_grid.rst>`_
+     - 87162d8
+     - release 1.4: spare cells, regions re-derived, M6 over the memories
+       in their grid; FAIL on IR (1.060%) and record
+     - 39,866
+     - +32.5
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 5,954
+   * - `r28 <r27_release_1_4_spares_grid.rst>`_
+     - 87162d8
+     - release 1.4: the memories' M6 as a grid of its own, IR 0.853%;
+       FAIL on record only; own skew 17.1 ps
+     - 39,933
+     - +26.1
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 5,951
+   * - `r29 <r29_release_1_4_leaf_balance.rst>`_
+     - 7433a18
+     - release 1.4: leaves balanced on the global routes, own skew
+       10.8 ps; own regions check failed (history recorder 88.6%)
+     - \-
+     - +22.2 (extracted, flow)
+     - 0
+     - +7.0 (FF, flow)
+     - 0
+     - 0
+     - \-
+   * - `r30 <r30_release_1_4_signoff.rst>`_
+     - 5707b8d
+     - release 1.4: north column's foot lowered; SIGNOFF PASS pnc_14 (30)
+       recorded, own checks 13 of 13, own skew 14.5 ps
+     - 39,748
+     - +26.3
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 5,932
