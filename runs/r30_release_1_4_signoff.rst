@@ -136,7 +136,8 @@ Nothing of release 1.4's targets. The history recorder's share of its
 region is 93.4% on the final layout but 84.2% after detailed placement
 (the own regions check on ``6_detail_place``: cells below the north
 column's foot and in the gap west of the history memory, which no region
-holds); the later stages' legalizing moves them in. The target is judged
+holds). Why the share rises between detailed placement and the final
+layout was not examined. The target is judged
 on the final layout, so CI runs the floorplan check on the placement and
 not the regions check. The skew stands 0.5 ps under its bound
 and hold at FF 2.5 ps over the hub's budget. The memories have typical
