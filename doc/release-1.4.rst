@@ -53,7 +53,7 @@ What is delivered
    * - Review
      - ``doc/design_review.rst``, P1 to P5 and Q1 to Q3
    * - Run records
-     - ``runs/``, r26 to r30
+     - ``runs/``, r26 to r31
 
 Releases 1.0 to 1.3 keep their scripts and views; their built files are
 not rebuilt by anything that 1.4 adds.
@@ -164,6 +164,8 @@ Checks that passed
   placed and routed to from 1.4's LEF, and the unit regions.
 - The final netlist proved equal to release 1.1's RTL in full, 1,267 of
   1,267 compare points (r30).
+- Run r31, ``signoff run signoff/pnc_14.toml --release`` on r30's build:
+  ``SIGNOFF PASS``, 31 checks, nothing open, in 1,176 s.
 
 What stays open
 ===============

@@ -345,3 +345,14 @@ paths, the diagnosis and the fix.
      - 0
      - 0
      - 5,932
+   * - `r31 <r31_release_1_4_run.rst>`_
+     - c78a880
+     - release run of release 1.4 on r30's build, SIGNOFF PASS (31),
+       nothing open
+     - 39,748
+     - +26.3
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 5,932
