@@ -53,7 +53,7 @@ What is delivered
    * - Review
      - ``doc/design_review.rst``, P1 to P5 and Q1 to Q3
    * - Run records
-     - ``runs/``, r26 to r31
+     - ``runs/``, r26 to r32
 
 Releases 1.0 to 1.3 keep their scripts and views; their built files are
 not rebuilt by anything that 1.4 adds.
@@ -81,7 +81,8 @@ SHA-256 sums:
    * - ``build/speed/views/pnc_ss.spef``, ``pnc_ff.spef``
      - ``1058962b919afdf2b94bc75fe08d15dbb959da01c3d0a7b3ea3580160355320e``
 
-These have not yet been reproduced from a clean checkout.
+A clean checkout of commit 74371aa rebuilt every one of them with these
+sums (run r32).
 
 Results
 =======
@@ -164,15 +165,19 @@ Checks that passed
   placed and routed to from 1.4's LEF, and the unit regions.
 - The final netlist proved equal to release 1.1's RTL in full, 1,267 of
   1,267 compare points (r30).
+- CI (``.ci/run``) on a fresh clone of commit 085ed15: 14 steps passed in
+  968 s, among them 1.4's stream (floorplan, placement, spares, chains,
+  the floorplan check and the early sign-off of ``pnc_14``).
 - Run r31, ``signoff run signoff/pnc_14.toml --release`` on r30's build:
   ``SIGNOFF PASS``, 31 checks, nothing open, in 1,176 s.
 
 What stays open
 ===============
 
-- The clean checkout of all five releases (``make signoff``), with the
-  earlier releases' sums, has not been run with release 1.4 in; the sums
-  above are those of the working build.
+- The clean checkout of all five releases (``make signoff``, run r32)
+  rebuilt every release's files with the sums of their release notes; its
+  five sign-offs and own checks had not ended when these notes were
+  written, so their verdicts from a clean checkout are not yet known.
 - The skew stands 0.5 ps under its bound.
 - The memories have typical views only, so power and IR are estimates.
 - The hand-off check against 1.1's Liberty views is not run on 1.4: the

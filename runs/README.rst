@@ -356,3 +356,15 @@ paths, the diagnosis and the fix.
      - 0
      - 0
      - 5,932
+   * - `r32 <r32_five_releases.rst>`_
+     - 74371aa, 085ed15
+     - clean checkout: make signoff built all five releases, every built
+       file equal to its release notes' sums (the sign-offs still
+       running); CI on a fresh clone 14 passed in 968 s
+     - 39,748
+     - +26.3
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 5,932
