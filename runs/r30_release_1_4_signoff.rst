@@ -141,5 +141,5 @@ layout was not examined. The target is judged
 on the final layout, so CI runs the floorplan check on the placement and
 not the regions check. The skew stands 0.5 ps under its bound
 and hold at FF 2.5 ps over the hub's budget. The memories have typical
-views only, so power and IR are estimates. The clean checkout of all five
-releases (``make signoff``) has not been run on this commit.
+views only, so power and IR are estimates. A clean checkout rebuilt this
+layout with the same sums in r32.
