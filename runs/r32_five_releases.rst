@@ -37,10 +37,18 @@ had the SHA-256 sum that its release notes give:
      - all equal, so r30's layout is rebuilt exactly
 
 The second part runs the sign-off and the own checks of each level in
-turn (``pnc``, ``pnc_eco``, ``pnc_12``, ``pnc_13``, ``pnc_14``). It was
-still running when this record was written, during ``pnc``; 1.1's
-equivalence alone took 5,450 s in r23, so the five sign-offs need about
-three hours. Their verdicts are not yet known and are not claimed here.
+turn (``pnc``, ``pnc_eco``, ``pnc_12``, ``pnc_13``, ``pnc_14``). The first
+level ended at 22:29:
+
+.. code-block:: text
+
+   SIGNOFF PASS pnc: 30 passed; not applicable: frozen, antenna, levels, faults
+   pnc own checks: 12 passed, 0 failed
+   pnc own checks: PASS
+
+The other four were still to come when this record was written; 1.1's
+equivalence alone took 5,450 s in r23, so they need about two and a half
+hours more. Their verdicts are not yet known and are not claimed here.
 
 CI
 ==
