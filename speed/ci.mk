@@ -4,7 +4,10 @@
 # legalizing clears), and the early sign-off of its configuration on the
 # stitched placement's DEF. The units' shares of their regions are judged
 # on the final layout: after detailed placement the history recorder has
-# 84% of its cells in its region, and 93% on the final layout (r30).
+# 84% of its cells in its region, and 93% on the final layout (r30). Its
+# registers are all inside from the start; the tree's repair removes some
+# of its boundary gates and gives others to the PLL by the membership's
+# vote (r34).
 
 CI_PARALLEL += ci-speed
 CI_PREPARE += speed-synth
