@@ -770,7 +770,8 @@ Review of release 1.3
        delay cells).
      - Run r25: the check fails on 1.2 at 10 and at 15 ps and on 1.3 at
        15 ps; ``make r13-checks`` reads OPEN on its row; 1.3's built files
-       unchanged.
+       unchanged. Run r33: ``make signoff`` from a clean checkout reads
+       OPEN for 1.2 and 1.3 on these rows (15.37 and 15.47 ps).
    * - Q2
      - Release folders and run records shared numbers (``r13/`` is a
        release, ``runs/r13_unit_regions.rst`` a run of 1.2).

@@ -167,7 +167,11 @@ Nothing is open in sign-off. These limits stand, each with its reason:
 - The equivalence check of 1.1 takes about 45 minutes at patience 12: the
   resynthesis of the patched RTL builds the derotators' products in other
   forms than 1.0's netlist, so their 171 registers need the long proof.
-- The ECO stage's repair branch was not needed (no miss after the change),
-  so it has run only on a forced hold margin during development.
+- The ECO stage's repair branch was not needed (no miss after the change).
+  On a scratch copy with the hold uncertainty raised from 8 to 20 ps it
+  repaired 1,691 missed endpoints with 2,492 hold cells, moved no start
+  cell, routed the changed nets with no violation and met every slack
+  (run r35). Its recovery from a pin without access point (DRT-1231) has
+  not run: no input that provokes it has been found.
 - The router moved six old wires by up to 0.3 um to reach the new pins; no
   start cell moved.

@@ -53,7 +53,7 @@ What is delivered
    * - Review
      - ``doc/design_review.rst``, P1 to P5 and Q1 to Q3
    * - Run records
-     - ``runs/``, r26 to r32
+     - ``runs/``, r26 to r34
 
 Releases 1.0 to 1.3 keep their scripts and views; their built files are
 not rebuilt by anything that 1.4 adds.
@@ -82,7 +82,7 @@ SHA-256 sums:
      - ``1058962b919afdf2b94bc75fe08d15dbb959da01c3d0a7b3ea3580160355320e``
 
 A clean checkout of commit 74371aa rebuilt every one of them with these
-sums (run r32).
+sums (run r32), and so did one of commit fc5d055 (run r33).
 
 Results
 =======
@@ -170,15 +170,22 @@ Checks that passed
   the floorplan check and the early sign-off of ``pnc_14``).
 - Run r31, ``signoff run signoff/pnc_14.toml --release`` on r30's build:
   ``SIGNOFF PASS``, 31 checks, nothing open, in 1,176 s.
+- Run r33, ``make signoff`` on a clean checkout of commit fc5d055: all
+  five releases rebuilt with the sums of their release notes; ``SIGNOFF
+  PASS pnc_14: 31 passed`` and own checks 13 of 13, verdict PASS, beside
+  PASS at ``pnc`` and ``pnc_eco`` and OPEN at ``pnc_12`` and ``pnc_13`` on
+  their listed rows. CI on a fresh clone of commit 5b79177: 14 steps
+  passed in 960 s.
 
 What stays open
 ===============
 
-- The clean checkout of all five releases (``make signoff``, run r32)
-  rebuilt every release's files with the sums of their release notes; its
-  five sign-offs and own checks had not ended when these notes were
-  written, so their verdicts from a clean checkout are not yet known.
 - The skew stands 0.5 ps under its bound.
 - The memories have typical views only, so power and IR are estimates.
 - The hand-off check against 1.1's Liberty views is not run on 1.4: the
   hub rebalances its tree for the new grade and times it with 1.4's views.
+- The unit regions' shares are judged on the final layout. After detailed
+  placement the history recorder has 84.2% of its cells in its region;
+  its registers are all inside, and the share rises to 93.4% because the
+  tree's repair removes some of its boundary gates and the membership's
+  vote gives others to the PLL, not because cells move (r34).

@@ -368,3 +368,39 @@ paths, the diagnosis and the fix.
      - 0
      - 0
      - 5,932
+   * - `r33 <r33_five_releases_clean.rst>`_
+     - fc5d055, 5b79177
+     - clean checkout: make signoff built all five releases with their
+       release notes' sums and ended PASS at pnc, pnc_eco and pnc_14 and
+       OPEN at pnc_12 and pnc_13 on their listed rows, exit 0; CI on a
+       fresh clone 14 passed in 960 s
+     - 39,748
+     - +26.3
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 5,932
+   * - `r34 <r34_region_share.rst>`_
+     - 5b79177
+     - release 1.4's layouts read again: the history recorder's share of
+       its region rises in the tree's repair by removed gates and the
+       membership's vote, not by moves
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r35 <r35_eco_repair_branch.rst>`_
+     - 5b79177
+     - release 1.1's ECO on a scratch copy with hold uncertainty 20 ps:
+       its repair branch added 2,492 hold cells and met every slack
+     - +2,492
+     - +30.4
+     - 0
+     - +5.1 (FF, 20 ps uncertainty)
+     -
+     - 0
+     -

@@ -74,3 +74,7 @@ and rebuilt 1.1's patched copy under each other (fixed by stamps written
 under the shell's own name, commit 07d6b95), and 1.4's floorplan check on
 the stitched placement found global placement's cells in the memories'
 keep-outs (the check now runs after detailed placement, commit 7851702).
+
+The session ended while the other four levels ran, so their verdicts
+never came. The whole ``make signoff`` was run again from a clean
+checkout in r33.
