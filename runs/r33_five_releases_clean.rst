@@ -129,3 +129,8 @@ failed`` in 960 s of wall time, every stream within 859 s:
    == ci-r13 passed in 859 s
    == ci-speed passed in 859 s
    ci: 14 passed, 0 failed
+
+Once this record and the documents that cite it had landed (commit
+5f2cd50), ``.ci/run`` ran on a fresh clone of that commit, alone on the
+machine: ``ci: 14 passed, 0 failed`` in 712 s, every stream within
+632 s.
