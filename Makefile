@@ -185,3 +185,4 @@ include eco/eco.mk
 include relayout/relayout.mk
 include r13/r13.mk
 include speed/speed.mk
+include eco/metal/metal.mk

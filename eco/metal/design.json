@@ -1,0 +1,95 @@
+{
+  "top": "pnc",
+  "files": [
+    "build/metal/src/rtl/pnc_clock_gate.sv",
+    "build/metal/src/rtl/pnc_sync.sv",
+    "build/metal/src/rtl/pnc_reset_sync.sv",
+    "build/metal/src/rtl/pnc_step_reg.sv",
+    "build/metal/src/rtl/pnc_sincos.sv",
+    "build/metal/src/rtl/pnc_sram_1r1w_128x64.sv",
+    "build/metal/src/rtl/pnc_sram_1rw_256x64.sv",
+    "build/metal/src/rtl/pnc_input.sv",
+    "build/metal/src/rtl/pnc_tone_filter.sv",
+    "build/metal/src/rtl/pnc_pll.sv",
+    "build/metal/src/rtl/pnc_interp.sv",
+    "build/metal/src/rtl/pnc_derotator.sv",
+    "build/metal/src/rtl/pnc_delay_line.sv",
+    "build/metal/src/rtl/pnc_slice.sv",
+    "build/metal/src/rtl/pnc_history.sv",
+    "build/metal/src/rtl/pnc_core_ctrl.sv",
+    "build/metal/src/rtl/pnc_ring.sv",
+    "build/metal/src/rtl/pnc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pnc_tb",
+    "files": [
+      "build/metal/src/tb/pnc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/metal/src/tests/cases"
+    ],
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=stall",
+      "+test=stall +seed=2",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=ring",
+      "+test=history",
+      "+test=delay",
+      "+test=rounding",
+      "+test=lock",
+      "+test=scan",
+      "+test=squelch"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/metal/src/model/pnc_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "speed/constraints/func.sdc",
+      "speed/constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
