@@ -23,7 +23,7 @@ TIMED = /usr/bin/time -f "%e s wall, %M kB" -a -o
   global_route detail_route finish eco final gds picture clean FORCE
 .DELETE_ON_ERROR:
 
-all: gds eco-gds r12-gds r13-gds speed-gds
+all: gds eco-gds r12-gds r13-gds speed-gds metal-gds
 
 include tools/tools.mk
 include tools/units.mk
@@ -147,19 +147,21 @@ $(FLOW_DIR)/reports/clock_trees.txt: $(FLOW_DIR)/13_final.odb flow/clock_report.
 
 FORCE:
 
-# Sign-off of the five releases, 1.0, its ECO release 1.1, the new layout
-# release 1.2, the smaller outline release 1.3 and the speed grade release
-# 1.4: every result from the committed files, then for each
+# Sign-off of the six releases, 1.0, its ECO release 1.1, the new layout
+# release 1.2, the smaller outline release 1.3, the speed grade release 1.4
+# and its metal-only change release 1.5: every result from the committed
+# files, then for each
 # level the sign-off command and the project's own checks. A level is the
 # release's configuration name and its own-check target. Each runs even if
 # one before it fails, and the verdicts come last, one line a level: PASS,
 # OPEN with its rows in signoff/pending, or FAIL.
-SIGNOFF_LEVELS := pnc:checks pnc_eco:eco-checks pnc_12:r12-checks pnc_13:r13-checks pnc_14:speed-checks
+SIGNOFF_LEVELS := pnc:checks pnc_eco:eco-checks pnc_12:r12-checks pnc_13:r13-checks pnc_14:speed-checks \
+  pnc_15:metal-checks
 SIGNOFF_NAMES := $(foreach level,$(SIGNOFF_LEVELS),$(firstword $(subst :, ,$(level))))
 SIGNOFF_DIR := $(BUILD)/signoff
 
 .PHONY: signoff
-signoff: gds views eco r12 r13 speed
+signoff: gds views eco r12 r13 speed metal
 	@mkdir -p $(SIGNOFF_DIR)
 	@for level in $(SIGNOFF_LEVELS); do \
 	  name=$${level%%:*}; \

@@ -12,6 +12,17 @@ METAL_SYNTH_DIR := $(METAL_DIR)/synth
 METAL_SYNTH := $(METAL_SYNTH_DIR)/$(DESIGN).v
 METAL_FLOW_DIR := $(METAL_DIR)/flow
 METAL_PATCHES := $(wildcard eco/metal/rtl.patch eco/metal/model.patch eco/metal/tb.patch)
+METAL_STAMP_DIR := $(METAL_FLOW_DIR)/inputs
+METAL_FINAL := $(METAL_FLOW_DIR)/13_final.odb
+METAL_START := $(SPEED_FLOW_DIR)/13_final.odb
+
+METAL_LEVEL = ECO_SUBMAKE=1 FLOW_DIR=$(METAL_FLOW_DIR) SYNTH_DIR=$(METAL_SYNTH_DIR) VIEWS_DIR=$(METAL_DIR)/views \
+  CHECK_DIR=$(METAL_DIR)/checks TB_DIR=$(METAL_SRC)/tb HANDOFF_DIR=handoff/1.5 RTL_FILES="$(METAL_RTL)" \
+  CHECK_STAGE=13_final CHECK_START_DEF=$(SPEED_FLOW_DIR)/3_scan_swap.def REGIONS_FILE=speed/regions.tcl \
+  CLOCK_SKEW_BOUND=15 CHECK_SETTINGS=speed/libraries.tcl \
+  CHECK_EXTRA_CELL_LIBS=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+  VIEW_SCRIPTS=speed/views VIEW_SDC_DIR=speed/constraints \
+  VIEW_EXTRA_DEPS="speed/libraries.tcl $(SPEED_FUNC_SDC) $(SPEED_SHIFT_SDC)"
 
 ifeq ($(ECO_SUBMAKE),)
 
@@ -48,6 +59,86 @@ $(METAL_SYNTH): $(METAL_SYNTH_DIR)/inputs.sha256
 	mkdir -p $(METAL_SYNTH_DIR)
 	SYNTH_DIR=$(METAL_SYNTH_DIR) SYNTH_SDC=speed/constraints/func.sdc RTL_FILES="$(METAL_RTL)" \
 	  $(TIMED) $(METAL_SYNTH_DIR)/synth.log $(SYNTHESIZE_SPEED) > $(METAL_SYNTH_DIR)/synth.log 2>&1
+
+# The change, as steps on release 1.4's final database: the spare cells
+# connected, the new wiring routed in a scratch copy that holds every other
+# wire, the wiring spliced into the connected DEF, and the final database
+# read from it. Name, script, files read, files written.
+METAL_STAGE_DEPS := eco/metal/change.tcl flow/settings.tcl speed/settings.tcl speed/libraries.tcl relayout/units.tcl \
+  speed/regions.tcl tools/layout_options.tcl $(RELAYOUT_HOOKS)
+METAL_RUN = FLOW_DIR=$(METAL_FLOW_DIR) METAL_START=$(METAL_START)
+
+define metal_stage
+$(METAL_STAMP_DIR)/$(1).sha256: $(3) $(2) $(METAL_STAGE_DEPS) FORCE
+	$$(call write_stamp,$(4))
+
+$(5) &: $(METAL_STAMP_DIR)/$(1).sha256
+	mkdir -p $(METAL_FLOW_DIR)/logs $(METAL_FLOW_DIR)/reports
+	rm -f $(METAL_FLOW_DIR)/logs/$(1).log
+	$(METAL_RUN) $(TIMED) $(METAL_FLOW_DIR)/logs/$(1).log $(4) >> $(METAL_FLOW_DIR)/logs/$(1).log 2>&1
+endef
+
+$(eval $(call metal_stage,1_connect,eco/metal/connect.tcl,$(METAL_START),$(LAYOUT_RUN) eco/metal/connect.tcl,\
+  $(METAL_FLOW_DIR)/1_connect.odb $(METAL_FLOW_DIR)/1_connect.def $(METAL_FLOW_DIR)/reports/metal_nets.txt \
+  $(METAL_FLOW_DIR)/reports/metal_spares.txt))
+$(eval $(call metal_stage,2_route,eco/metal/route.tcl,$(METAL_FLOW_DIR)/1_connect.def $(METAL_FLOW_DIR)/reports/metal_nets.txt,\
+  $(LAYOUT_RUN) eco/metal/route.tcl,$(METAL_FLOW_DIR)/2_route.def))
+$(eval $(call metal_stage,3_splice,eco/metal/splice.py,$(METAL_FLOW_DIR)/1_connect.def $(METAL_FLOW_DIR)/2_route.def \
+  $(METAL_FLOW_DIR)/reports/metal_nets.txt,python3 eco/metal/splice.py $(METAL_FLOW_DIR)/1_connect.def \
+  $(METAL_FLOW_DIR)/2_route.def $(METAL_FLOW_DIR)/reports/metal_nets.txt $(METAL_FLOW_DIR)/3_splice.def,\
+  $(METAL_FLOW_DIR)/3_splice.def))
+$(eval $(call metal_stage,13_final,eco/metal/final.tcl,$(METAL_FLOW_DIR)/3_splice.def,$(LAYOUT_RUN) eco/metal/final.tcl,\
+  $(METAL_FINAL) $(METAL_FLOW_DIR)/final.def $(METAL_FLOW_DIR)/final.v))
+$(eval $(call metal_stage,report,eco/metal/report.tcl,$(METAL_FINAL) $(METAL_FLOW_DIR)/reports/metal_spares.txt \
+  speed/constraints/func.sdc speed/constraints/shift.sdc,\
+  env EXTRACTION_HOOKS=tools/extraction_hooks.tcl $(LAYOUT_RUN) eco/metal/report.tcl,\
+  $(METAL_FLOW_DIR)/reports/metal_timing.txt $(METAL_FLOW_DIR)/12_eco.spef))
+
+.PHONY: metal-final metal-report metal-gds metal-views metal-equiv metal-picture metal-checks metal metal-signoff
+metal-final: $(METAL_FINAL)
+metal-report: $(METAL_FLOW_DIR)/reports/metal_timing.txt
+
+metal-gds: metal-final
+	$(MAKE) --no-print-directory gds $(METAL_LEVEL)
+
+metal-views: metal-final
+	$(MAKE) --no-print-directory views $(METAL_LEVEL)
+
+# The final netlist proved equal to 1.5's RTL in full. Most of the netlist
+# is release 1.4's, so 1.4's synthesis stages guide the proof beside 1.5's
+# own; with 1.5's alone, the interpolator's third-stage registers found no
+# partner and the proof ended undecided.
+metal-equiv: metal-synth metal-final speed-synth
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(METAL_FLOW_DIR)/final.v EQUIV_RTL="$(METAL_RTL)" \
+	  EQUIV_HINTS="$(SPEED_SYNTH_DIR)/stages $(METAL_SYNTH_DIR)/stages" EQUIV_OUT=$(BUILD)/equiv_metal \
+	  EQUIV_EXTRA_LIBS=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
+# The change over release 1.4's layout: the spare cells, those used and the
+# new wiring, whole and around the change
+METAL_PICTURES := $(METAL_FLOW_DIR)/$(DESIGN)_metal.png $(METAL_FLOW_DIR)/$(DESIGN)_metal_zoom.png
+metal-picture: $(METAL_PICTURES)
+
+$(METAL_PICTURES) &: $(METAL_FINAL) $(METAL_FLOW_DIR)/2_route.def eco/metal/picture.py
+	klayout -zz -r eco/metal/picture.py -rd def_file=$(METAL_FLOW_DIR)/final.def \
+	  -rd route_def=$(METAL_FLOW_DIR)/2_route.def -rd nets=$(METAL_FLOW_DIR)/reports/metal_nets.txt \
+	  -rd spares=$(METAL_FLOW_DIR)/reports/metal_spares.txt -rd lef_dir=$(PLATFORM_DIR)/lef \
+	  -rd png=$(METAL_FLOW_DIR)/$(DESIGN)_metal.png -rd zoom_png=$(METAL_FLOW_DIR)/$(DESIGN)_metal_zoom.png \
+	  > $(METAL_FLOW_DIR)/logs/picture.log 2>&1
+
+# Release 1.0's own checks on 1.5's layout and views, with 1.4's regions
+# and skew bound
+metal-checks: $(METAL_SRC)/done metal-gds metal-views
+	$(MAKE) --no-print-directory checks $(METAL_LEVEL) CHECK_LEVEL=pnc_15 OWN_CHECKS="$(SPEED_OWN_CHECKS)"
+
+# Everything that release 1.5's sign-off reads
+metal: metal-synth metal-gds metal-views metal-report
+
+# Release 1.5 alone, while working on it
+metal-signoff: metal
+	status=0; \
+	signoff run signoff/pnc_15.toml --out $(BUILD)/signoff/pnc_15 || status=1; \
+	$(MAKE) --no-print-directory metal-checks || status=1; \
+	exit $$status
 
 # The patched model's own tests
 metal-model: $(METAL_SRC)/done

@@ -1,0 +1,128 @@
+# Release 1.5's change on release 1.4's spare cells: each entry is a spare
+# cell's pin and the net it takes. A net that 1.4's netlist lacks is
+# created; an input taken from its group's tie cell leaves the tie in place.
+#
+# 1.4's netlist already holds most of the set term. The recorder's loss
+# logic decodes LOCK.length == 0 (_39253_), the lock detector's compare
+# gives locked (_38744_) and its inverse (_39251_), the threshold compare
+# gives in_lock (_07873_), the step counter's decode gives not acc_run
+# (_07876_), and adv_q's flop drives not adv_q (net207). Every flop of the
+# kit has a QN output only, so a register's output net is its inverse.
+
+set metal_change {
+  tone_11_nor0   A   _39253_                {length zero}
+  tone_11_nor0   B   net3690                {core reset}
+  tone_11_nor0   Y   eco15_length_run       {length not zero, out of reset}
+
+  north_1_nor1   A   net207                 {not adv_q}
+  north_1_nor1   B   _07876_                {not acc_run}
+  north_1_nor1   Y   eco15_step_run         {step with the accumulators running}
+
+  north_1_ao0    A1  eco15_length_run       {}
+  north_1_ao0    A2  eco15_step_run         {}
+  north_1_ao0    Y   eco15_loss_window      {loss possible at this edge}
+
+  north_1_nand0  A   _38744_                {locked}
+  north_1_nand0  B   eco15_loss_window      {}
+  north_1_nand0  Y   eco15_locked_window_n  {}
+
+  north_1_nor0   A   _07873_                {in_lock}
+  north_1_nor0   B   eco15_locked_window_n  {}
+  north_1_nor0   Y   eco15_loss             {loss of lock at this step}
+
+  north_2_nand0  A   _21102_                {fetch_start}
+  north_2_nand0  B   _06800_                {fetch_kind[0]}
+  north_2_nand0  Y   eco15_fetch_odd_n      {}
+  north_2_nand1  A   _05737_                {not fetch_kind[1]}
+  north_2_nand1  B   _05738_                {not fetch_kind[2]}
+  north_2_nand1  Y   eco15_kind_high        {fetch_kind[2:1] not 0}
+  north_2_nor0   A   eco15_fetch_odd_n      {}
+  north_2_nor0   B   eco15_kind_high        {}
+  north_2_nor0   Y   eco15_clear            {status word copied}
+
+  north_1_nor2   A   eco15_clear            {}
+  north_1_nor2   B   net590                 {core reset}
+  north_1_nor2   Y   eco15_keep             {flag kept}
+
+  north_1_mux0   A1  eco15_loss             {}
+  north_1_mux0   B1  eco15_lost             {}
+  north_1_mux0   B2  eco15_keep             {}
+  north_1_mux0   Y   eco15_lost_next        {}
+  north_1_flop0  D   eco15_lost_next        {}
+  north_1_inv0   A   spare_north_1_flop0_scan  {flag, inverted}
+  north_1_inv0   Y   eco15_lost             {flag}
+
+  north_1_nand1  A   eco15_clear            {}
+  north_1_nand1  B   eco15_lost             {}
+  north_1_nand1  Y   eco15_word_lost_n      {flag into the status word}
+  north_1_inv1   A   _38764_                {fetch_word[4] next, 1.4}
+  north_1_inv1   Y   eco15_word_old_n       {}
+  north_1_nand2  A   eco15_word_old_n       {}
+  north_1_nand2  B   eco15_word_lost_n      {}
+  north_1_nand2  Y   eco15_word_4           {fetch_word[4] next}
+
+  north_0_nand0  A   _18367_                {address[3:0] zero}
+  north_0_nand0  B   _08097_                {address[7:4] zero}
+  north_0_nand0  Y   eco15_id_address_n     {}
+  north_0_inv0   A   net1003                {read hit}
+  north_0_inv0   Y   eco15_read_n           {}
+  north_0_nor0   A   eco15_id_address_n     {}
+  north_0_nor0   B   eco15_read_n           {}
+  north_0_nor0   Y   eco15_id_read          {ID read}
+  north_0_mux0   A1  eco15_id_read          {}
+  north_0_mux0   B1  _38194_                {ring_out_data[0] next, 1.4}
+  north_0_mux0   Y   eco15_id_bit           {ring_out_data[0] next}
+}
+
+# Sinks moved from 1.4's nets to the change's
+set metal_sinks {
+  {u_ctrl.fetch_word\[4\]$_DFFE_PP_}   D   eco15_word_4
+  {u_ring.ring_out_data\[0\]$_DFF_P_}  D   eco15_id_bit
+}
+
+# Connects the change; returns the nets whose pins changed
+proc apply_metal_change {block} {
+  set changed [dict create]
+  foreach {name pin net_name comment} $::metal_change {
+    set inst [$block findInst spare_$name]
+    if {$inst eq "NULL"} {
+      error "no spare cell spare_$name"
+    }
+    lappend ::metal_spares_used spare_$name
+    apply_metal_pin $block $inst $pin $net_name changed
+  }
+  foreach {name pin net_name} $::metal_sinks {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no cell $name"
+    }
+    apply_metal_pin $block $inst $pin $net_name changed
+  }
+  return [dict keys $changed]
+}
+
+proc apply_metal_pin {block inst pin net_name changed_var} {
+  upvar $changed_var changed
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $pin"
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    if {![string match eco15_* $net_name]} {
+      error "no net $net_name in the start netlist"
+    }
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType SIGNAL
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    if {[$old getName] eq $net_name} {
+      return
+    }
+    dict set changed [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set changed $net_name 1
+}
