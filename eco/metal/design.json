@@ -58,7 +58,6 @@
     "plusargs": [
       "+test=workload",
       "+test=stall",
-      "+test=stall +seed=2",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=ring",
@@ -67,7 +66,8 @@
       "+test=rounding",
       "+test=lock",
       "+test=scan",
-      "+test=squelch"
+      "+test=squelch",
+      "+test=lost"
     ]
   },
   "spec": "doc/plan.rst",

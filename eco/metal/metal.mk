@@ -11,7 +11,7 @@ METAL_RTL := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
 METAL_SYNTH_DIR := $(METAL_DIR)/synth
 METAL_SYNTH := $(METAL_SYNTH_DIR)/$(DESIGN).v
 METAL_FLOW_DIR := $(METAL_DIR)/flow
-METAL_PATCHES := $(wildcard eco/metal/rtl.patch eco/metal/model.patch eco/metal/tb.patch)
+METAL_PATCHES := eco/metal/rtl.patch eco/metal/model.patch eco/metal/tb.patch
 METAL_STAMP_DIR := $(METAL_FLOW_DIR)/inputs
 METAL_FINAL := $(METAL_FLOW_DIR)/13_final.odb
 METAL_START := $(SPEED_FLOW_DIR)/13_final.odb
@@ -144,4 +144,24 @@ metal-signoff: metal
 metal-model: $(METAL_SRC)/done
 	python3 -m pytest -q $(METAL_SRC)/model/
 
+# CI of release 1.5: the patched model's tests, 1.1's cases on 1.5's RTL,
+# and the functional sign-off checks of its configuration beside the rest.
+# The change itself needs release 1.4's routed database, which CI does not
+# build.
+CI_STEPS += ci-metal-model ci-metal-compat
+CI_BACKGROUND += ci-metal-function
+CI_PREPARE += metal-src
+.PHONY: ci-metal-model ci-metal-compat ci-metal-function
+
+ci-metal-model: metal-model
+
+ci-metal-compat: metal-compat
+
+ci-metal-function: $(METAL_SRC)/done
+	signoff run signoff/pnc_15.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_metal \
+	  > $(CI_DIR)/metal_function.out 2>&1; cat $(CI_DIR)/metal_function.out
+	$(call SIGNOFF_PARTIAL,$(CI_DIR)/metal_function.out)
+
 endif
+
+include eco/metal/bench.mk
