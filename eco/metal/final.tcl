@@ -11,5 +11,7 @@ read_def $flow_dir/3_splice.def
 
 check_placement
 write_db $flow_dir/13_final.odb
-write_def $flow_dir/final.def
-write_verilog $flow_dir/final.v
+write_def $flow_dir/13_final.def
+write_verilog $flow_dir/13_final.v
+file copy -force $flow_dir/13_final.def $flow_dir/final.def
+file copy -force $flow_dir/13_final.v $flow_dir/final.v

@@ -88,7 +88,8 @@ $(eval $(call metal_stage,3_splice,eco/metal/splice.py,$(METAL_FLOW_DIR)/1_conne
   $(METAL_FLOW_DIR)/2_route.def $(METAL_FLOW_DIR)/reports/metal_nets.txt $(METAL_FLOW_DIR)/3_splice.def,\
   $(METAL_FLOW_DIR)/3_splice.def))
 $(eval $(call metal_stage,13_final,eco/metal/final.tcl,$(METAL_FLOW_DIR)/3_splice.def,$(LAYOUT_RUN) eco/metal/final.tcl,\
-  $(METAL_FINAL) $(METAL_FLOW_DIR)/final.def $(METAL_FLOW_DIR)/final.v))
+  $(METAL_FINAL) $(METAL_FLOW_DIR)/13_final.def $(METAL_FLOW_DIR)/13_final.v $(METAL_FLOW_DIR)/final.def \
+  $(METAL_FLOW_DIR)/final.v))
 $(eval $(call metal_stage,report,eco/metal/report.tcl,$(METAL_FINAL) $(METAL_FLOW_DIR)/reports/metal_spares.txt \
   speed/constraints/func.sdc speed/constraints/shift.sdc,\
   env EXTRACTION_HOOKS=tools/extraction_hooks.tcl $(LAYOUT_RUN) eco/metal/report.tcl,\
