@@ -162,7 +162,7 @@ the shadow, and an apply copies every shadow to the core at once.
    * - 0x00
      - ID
      - RO
-     - 0x504E4301 (1.0), 0x504E4302 (1.1)
+     - 0x504E4301 (1.0), 0x504E4302 (1.1 to 1.4), 0x504E4303 (1.5)
      - block identifier and release
    * - 0x01
      - NODE
@@ -282,6 +282,85 @@ Consequences that a testbench can rely on:
   registers that advance only at steps, so a stream with gaps is
   bit-identical to the gap-free one.
 
+Loss-of-lock flag (release 1.5)
+-------------------------------
+
+Release 1.5 adds one status bit, ``lost``, bit 4 of the status word that a
+kind-1 fetch returns (Fetched words, below). The core sets it at every loss
+of lock and clears it when a kind-1 fetch copies the word. A word with
+``lost`` = 1 therefore tells firmware that the loop lost lock at least once
+since the previous kind-1 fetch, or since the core's reset state ended, even
+when it has locked again. Bit 0 ``locked`` in the same word is the state at
+the copy. Apart from this bit and the ID, release 1.5 behaves as release
+1.1, cycle for cycle.
+
+A loss of lock is a step s, from L_LF + 1 on, at which lock_cnt falls to 0
+while ``locked`` was 1 before the step and LOCK.length in force at step s
+is not 0 (design specification, PLL). It is the event that triggers the
+recorder when HISTORY.trigger_on_loss is set, but it sets ``lost`` with
+trigger_on_loss at 0 too. With a LOCK length of 0 the flag never sets.
+
+The rules, at ``clk`` edges:
+
+- The flag sets at the edge of the loss step s itself, the edge at which
+  lock_cnt goes to 0.
+- It clears at the edge at which the core copies a kind-1 word. That word
+  carries the flag as it stood before the edge. A loss at the same edge
+  leaves the flag set, so the next kind-1 word reports it.
+- Fetches of other kinds, and rejected writes to FETCH, leave it alone.
+- It is 0 while the core is in its reset state and afterwards until the
+  first loss. A core reset clears it, so losses before the reset are not
+  reported.
+- It holds through gaps in ``adv_en``, since a loss happens only at a step.
+  A kind-1 fetch copied in a gap clears it as any other does.
+
+To read it, firmware writes FETCH with kind 1, waits for ready, and reads
+FETCH_DATA_LO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - [0] ``locked``
+     - [4] ``lost``
+     - Meaning, since the previous kind-1 fetch
+   * - 1
+     - 0
+     - no loss, and locked at the copy
+   * - 1
+     - 1
+     - lock lost at least once and regained by the copy
+   * - 0
+     - 1
+     - lock lost at least once, and not locked at the copy
+   * - 0
+     - 0
+     - no new loss, and not locked at the copy (the loop was already out
+       of lock, or has not locked since the reset state ended)
+
+Two cases need care. A kind-1 word copied at the loss step's own edge reads
+``locked`` 1 and ``lost`` as it stood (0 if there was no earlier loss), and
+the loss shows in the next word. When the step that brings the bad error is
+followed by a gap in ``adv_en``, a word copied in that gap still reads
+``locked`` 1 and ``lost`` 0, because the loss step has not happened yet.
+
+The ID register reads 0x504E4303 in release 1.5 and 0x504E4302 in releases
+1.1 to 1.4. Earlier releases read bit 4 of the status word as 0, so firmware
+checks the ID before it relies on the flag.
+
+A ring reset can drop a word that the core has already cleared the flag
+for. The core copies the word and clears the flag at one ``clk`` edge, and
+toggles its acknowledge. The acknowledge passes the node's two-stage
+synchronizer, and the node takes the word into FETCH_DATA and sets ready at
+the third ``ring_clk`` edge after the copy, two to three ``ring_clk``
+cycles later. A ring reset that begins in that window returns FETCH to its
+reset value (not busy, not ready, data 0), and a ``lost`` of 1 that the copy
+cleared is never reported. The window opens one ``clk`` cycle before the
+copy edge, because a copy that the core has started completes even while the
+link to the ring goes down. A ring reset after ready has risen clears
+FETCH_DATA as well, and with it a word that firmware has not yet read.
+Firmware therefore takes the loss status as unknown after a ring reset. The
+first kind-1 word after the reset reports every loss from the reset on.
+
 Fetched words
 -------------
 
@@ -297,8 +376,9 @@ fields are consistent with each other.
      - history word at the given address, when the recorder is frozen
    * - 1
      - [0] locked; [1] frozen; [2] armed, waiting for a trigger; [3] running,
-       the step count has reached L_LF + 1;
-       [23:16] hp, the next history address; [63:32] rc, records since the
+       the step count has reached L_LF + 1; [4] lost, a loss of lock since
+       the previous kind-1 fetch (release 1.5, reads 0 in releases 1.0 to
+       1.4); [23:16] hp, the next history address; [63:32] rc, records since the
        last arm
    * - 2
      - [31:0] steps since the core's reset state ended; [63:32] stamp of the

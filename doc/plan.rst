@@ -1773,3 +1773,234 @@ four-state reset, the ring of eight and the hand-off views. The hand-off
 check against 1.1's Liberty views is not among them: the hub times the
 grade with 1.4's own views.
 
+Release 1.5: loss-of-lock flag, a metal-only change of release 1.4
+==================================================================
+
+The hub's firmware follows the lock of each leaf channel by fetching the
+status word (fetch kind 1), whose bit 0 is ``locked`` as it stands at the
+copy. A loss of lock that heals between two fetches does not show there,
+and the recorder's ``trigger_on_loss``, the only other trace of it, freezes
+the history. Release 1.5 adds a sticky flag, bit 4 ``lost`` of the status
+word, and changes nothing else of the function. Wafers of release 1.4 held
+before their metal layers are to take it, so the change is made on 1.4's
+routed layout with 1.4's spare cells, on the lower metal layers only. The
+interface description states what firmware sees, in its section on the
+loss-of-lock flag.
+
+The RTL of 1.5 is a patch on release 1.1's patched RTL. It stands with the
+release's other files in ``eco/metal/`` and is applied to a copy in
+``build/metal``. The files of releases 1.1 to 1.4 do not change. The level
+is ``pnc_15``, signed off by ``signoff/pnc_15.toml``.
+
+Function
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Loads
+   * - ``u_history.lost``
+     - ``clk``, ungated
+     - 0 (core reset)
+     - 1 at a loss of lock, else 0 when ``lost_clear`` is 1, else holds
+
+The flag sits in the history recorder beside its loss logic. It is set at
+every ``clk`` edge at which::
+
+   adv_q & acc_run & locked & !in_lock & (LOCK.length != 0)
+
+This is the recorder's loss event without ``trigger_on_loss``
+(``lock_lost`` in the RTL). The recorder's own trigger on a loss
+(``loss``) is still this term and ``trigger_on_loss``.
+``in_lock`` is abs(e) < LOCK.threshold and re_pos, from PD3 before the step,
+and ``locked`` is lock_cnt >= LOCK.length. The term is therefore true at a
+step (``adv_q``) from L_LF + 1 on (``acc_run``) at which the lock count of a
+locked loop falls to 0. With LOCK.length at 0 the loop counts as locked
+throughout and the flag never sets.
+
+The flag sets at the loss step's own edge, the edge at which lock_cnt goes
+to 0, and not one step later. That puts the lock detector's compare and the
+set term in one cycle from PD3 to the flag. The spare cells meet timing at
+800 ps with this choice, and the release's run record gives the slack.
+
+The step term matters because the flag's flop sits on an ungated clock leaf,
+while lock_cnt is clocked only at steps through its clock gate. The step
+that loads a bad error into PD3 leaves ``in_lock`` at 0 and ``locked`` still
+at 1 through every cycle of the gap that follows, up to the loss step.
+Without ``adv_q`` the flag would set at the first edge of the gap, and a
+kind-1 fetch in the gap would read ``lost`` = 1 while ``locked`` is still 1.
+Its clear could not act either, since a set wins, and the next fetch would
+report the same loss a second time.
+
+The flag is cleared at the ``clk`` edge at which a kind-1 fetch copies its
+word::
+
+   lost_clear = fetch_start & (fetch_kind == 1)
+
+The control unit (``u_ctrl``) drives ``lost_clear`` and puts ``lost`` in bit 4
+of the copied word, where 1.1 has a constant 0. The word carries the flag as
+it stood before that edge. A loss at the same edge leaves the flag set, and
+the next kind-1 fetch reports it. Fetches of other kinds leave the flag
+alone.
+
+The core's synchronous reset clears the flag. It reads 0 in the core's
+reset state and afterwards until the first loss. It holds through
+``adv_en`` gaps, since a loss happens only at a step, and a fetch in a gap
+clears it like any other fetch. For example, if the step that loads a bad
+error is followed by a gap and then by the loss step s, a kind-1 fetch in the
+gap reads ``locked`` 1 and ``lost`` 0. The flag sets at step s, and the next
+kind-1 fetch reads ``lost`` 1 with ``locked`` 0, unless lock_cnt has reached
+the length again by then.
+
+The ID reads 0x504E4303 (``u_ring``), so that firmware can tell 1.5 from
+1.1 to 1.4, which read 0x504E4302. Everything else is 1.1's, cycle for
+cycle: every output, history word and ring response, except bit 4 of a
+kind-1 word and the ID read. The recorder's trigger on a loss, its stamps
+and its freeze are unchanged, and 1.1's locked runs apply to 1.5 with
+those two fields masked.
+
+Beyond those runs the flag needs directed cases, on the RTL and in
+gate-level simulation of the final netlist:
+
+- a kind-1 fetch copied in a gap of several cycles just before a loss step
+  (``lost`` 0 in that word and 1 in the next)
+- a kind-1 fetch copied at the loss step's own edge
+- a loss with ``trigger_on_loss`` at 0 and at 1, and LOCK.length at 0
+- a core reset alone with the flag set
+- a ring reset between the copy of a word with ``lost`` = 1 and the node's
+  ready, with the result that the interface description gives
+
+The metal-only change
+---------------------
+
+The start is release 1.4's final routed database, rebuilt from committed
+files with the sums of 1.4's release notes, which 1.5 leaves as they are.
+Only 1.4's spare cells carry the change. They are the 29 groups of 14
+cells of release 1.4 (Spare cells), each with three NAND2, three NOR2, two
+inverters, a buffer, two AO22 and a scan flop without reset, and a tie-low
+and a tie-high cell. No cell is added, removed, resized or moved, and the
+fill is unchanged. An input taken off its tie cell leaves the tie cell in
+place.
+
+The spare flop has neither reset nor enable, so its D carries both. The hold
+term (``lost`` and not ``lost_clear``) is ORed with the set term, and the
+core's synchronous reset gates the result, as it does for every register
+of the RTL that has a reset. The flop keeps its ungated ``clk`` leaf and its
+place in its scan chain, and the chains keep their order and length.
+
+The change is confined to M1 to M4 and the vias V1 to V3. V4 and every
+layer above it, the grid's M8 and M9 included, stay 1.4's, as do the base
+layers. A net that the change taps keeps its wiring and gains a branch on
+M1 to M4. The frozen check of ``pnc_15`` holds this against 1.4's final DEF.
+
+Spares are taken near the logic that they join, and 1.4's netlist already
+holds most of the set term: the recorder's loss logic decodes LOCK.length
+== 0 beside the lock detector, the detector's compare gives ``locked``,
+the threshold compare gives ``in_lock``, and the step counter's decode
+gives ``acc_run``. The change taps those nets and needs 19 spare cells in
+four groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Spares
+     - Taps
+   * - length not 0 and out of reset
+     - ``spare_tone_11`` (the tone region's top row, beside the lock
+       detector): one NOR2
+     - LOCK.length == 0, the core reset
+   * - set term, hold and reset gates, flag flop, bit 4 of the fetched word
+     - ``spare_north_1`` (north region, between the lock detector and the
+       fetch register): three NAND2, three NOR2, two inverters, two AO22
+       and the flop
+     - ``adv_q``, ``acc_run``, ``locked``, ``in_lock``, the core reset, the
+       D of ``fetch_word[4]``
+   * - ``lost_clear``
+     - ``spare_north_2`` (north region, beside the fetch register): two
+       NAND2 and a NOR2
+     - ``fetch_start``, ``fetch_kind``
+   * - ID bit 0
+     - ``spare_north_0`` (north region, beside the ring node's output
+       register): a NAND2, a NOR2, an inverter and an AO22
+     - the read hit, the decodes of ``address[3:0]`` and ``address[7:4]``
+       at 0, the D of ``ring_out_data[0]``
+
+The set term is two gates from ``in_lock`` to the flop: a NOR2 of
+``in_lock`` and the NAND2 of ``locked`` with the step window, then the AO22
+that ORs it with the hold term. Every flop of the kit has an inverted
+output only, so an inverter gives ``lost`` for the hold term and for bit
+4. Bit 4 is the old D of ``fetch_word[4]`` ORed with ``lost_clear`` and
+``lost``. The ID bit is the old D of ``ring_out_data[0]`` ORed with an ID
+read. Hold at FF is met without new cells.
+
+The router moves neighbours and reroutes whole nets, so the change's
+wiring is routed in a scratch copy of the connected layout in which every
+other net holds its wires as fixed special wiring. A tapped net keeps its
+wiring there too, and the router joins its new pins to a pin of the copy
+placed on its own M2 to M4 wire nearest to them, so only the branch is
+new. Nets that lose a pin (the tie nets of the four groups and the old D
+nets of ``fetch_word[4]`` and ``ring_out_data[0]``) have no wiring above
+M4 and are routed whole. All new wiring is on M2 to M4 with vias V1 to V3,
+and it is spliced into the connected DEF, from which the final database
+is read.
+
+The run record lists each spare used (name, region, place and its part in
+the change), the spares left in each region, the nets routed again, the
+wire on each layer against 1.4, and setup, hold, power and drop against
+1.4.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+   * - ``clk`` in ``func``
+     - 0.8 ns, setup uncertainty 25 ps, 5% OCV (1.4's locked limit)
+   * - Port budgets
+     - ``sym_in`` 360, ``adv_en`` 441, ``sym_out`` 320 ps, minimum 0, and
+       ring 2.0 ns (1.4's locked limits)
+   * - Setup slack at SS, both modes
+     - at least +10 ps (locked goal)
+   * - Hold slack at FF, both modes
+     - at least +6 ps without new cells (locked goal)
+   * - Logic power at TT on the workload
+     - at most 28.3 mW (locked goal)
+   * - Clock network power at TT
+     - at most 6.0 mW (locked goal)
+   * - Cell area, spare cells included
+     - at most 6,700 um2 (locked goal)
+   * - Static IR drop
+     - at most 1.05%, the block's share (locked goal)
+   * - Die area
+     - at most 13,570 um2 (locked goal)
+   * - SLVT share of placed cells
+     - at most 28%, as 1.4
+   * - PLL loop delay
+     - 6 (limit 7)
+   * - ``clk`` skew, own measure
+     - at most 15 ps
+   * - Unit regions
+     - at least 90% of each unit's cells in its region, as 1.4
+   * - Routing
+     - no routing violation, sign-off DRC and LVS clean, as 1.4
+   * - Against 1.4's final DEF
+     - base layers, clock tree, ports, pins, pin order and outline kept,
+       V4 to M9 unchanged (locked frozen check)
+   * - Cells against 1.4
+     - none added, removed, resized or moved, fill unchanged
+   * - Equivalence
+     - equal to the synthesis of 1.5's RTL at a patience of 12, and proved
+       equal in full to 1.5's RTL
+   * - Function
+     - 1.1's locked runs with bit 4 of a kind-1 word and the ID masked, and
+       the flag's directed cases
+   * - Hand-off
+     - GDS, LEF, Liberty at SS and FF in both modes, netlist, SPEF and SDC
+       at 1.25 GHz

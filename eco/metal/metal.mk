@@ -105,19 +105,18 @@ metal-gds: metal-final
 metal-views: metal-final
 	$(MAKE) --no-print-directory views $(METAL_LEVEL)
 
-# The final netlist proved equal to 1.5's RTL in full. Most of the netlist
-# is release 1.4's, so 1.4's synthesis stages guide the proof beside 1.5's
-# own. The flag's spare flop takes its RTL register's name in the proof's
-# copy of the netlist (eco/metal/rename.py): under its spare name the
-# search took the RTL's flag for a constant, found no partner for it and
-# ended undecided.
+# The final netlist proved equal to 1.5's RTL in full, guided by 1.5's
+# own synthesis. The flag's spare flop takes its RTL register's name in the
+# proof's copy of the netlist (eco/metal/rename.py): under its spare name
+# the search took the RTL's flag for a constant, since its short runs never
+# reach a loss of lock, found no partner for the flop and ended undecided.
 METAL_EQUIV_NAMES := spare_north_1_flop0=u_history.lost$$_SDFFE_PP0P_
 
-metal-equiv: metal-synth metal-final speed-synth
+metal-equiv: metal-synth metal-final
 	mkdir -p $(METAL_DIR)/equiv_input
 	python3 eco/metal/rename.py $(METAL_FLOW_DIR)/final.v $(METAL_DIR)/equiv_input/$(DESIGN).v '$(METAL_EQUIV_NAMES)'
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(METAL_DIR)/equiv_input/$(DESIGN).v EQUIV_RTL="$(METAL_RTL)" \
-	  EQUIV_HINTS="$(SPEED_SYNTH_DIR)/stages $(METAL_SYNTH_DIR)/stages" EQUIV_OUT=$(BUILD)/equiv_metal \
+	  EQUIV_HINTS=$(METAL_SYNTH_DIR)/stages EQUIV_OUT=$(BUILD)/equiv_metal \
 	  EQUIV_EXTRA_LIBS=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 
 # The change over release 1.4's layout: the spare cells, those used and the
