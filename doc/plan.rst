@@ -1948,6 +1948,16 @@ M4 and are routed whole. All new wiring is on M2 to M4 with vias V1 to V3,
 and it is spliced into the connected DEF, from which the final database
 is read.
 
+The reference netlist of the equivalence check is the synthesis of 1.5's
+RTL at 800 ps with release 1.4's constraints and synthesis settings. It
+differs from 1.4's netlist cell for cell, most of all in the derotators'
+products. Release 1.1's equivalence in that setting passed only at a
+patience of 12, so the sign-off configuration sets 12 and says why. Our own
+proof of the final netlist against 1.5's RTL in full is guided by the
+stages of 1.5's synthesis. In the proof's copy of the netlist the flag's
+spare flop takes the name of the RTL's register, since the proof's short
+runs never reach a loss of lock and would not pair it otherwise.
+
 The run record lists each spare used (name, region, place and its part in
 the change), the spares left in each region, the nets routed again, the
 wire on each layer against 1.4, and setup, hold, power and drop against
