@@ -4,30 +4,35 @@
 #
 # 1.4's netlist already holds most of the set term. The recorder's loss
 # logic decodes LOCK.length == 0 (_39253_), the lock detector's compare
-# gives locked (_38744_) and its inverse (_39251_), the threshold compare
-# gives in_lock (_07873_), the step counter's decode gives not acc_run
-# (_07876_), and adv_q's flop drives not adv_q (net207). Every flop of the
-# kit has a QN output only, so a register's output net is its inverse.
+# gives not locked (_39251_), the threshold compare gives in_lock
+# (_07873_), the step counter's decode gives not acc_run (_07876_), and
+# adv_q's flop drives not adv_q (net207). Every flop of the kit has a QN
+# output only, so a register's output net is its inverse.
+#
+# The core reset is taken from the strong inverter of its tree (net982)
+# and inverted by a spare of the flag's own: the tree's nets of the other
+# polarity are driven by single-size cells, and loading them slowed the
+# reset's arcs in the hand-off views.
 
 set metal_change {
   tone_11_nor0   A   _39253_                {length zero}
-  tone_11_nor0   B   net3690                {core reset}
-  tone_11_nor0   Y   eco15_length_run       {length not zero, out of reset}
+  tone_11_nor0   B   _39251_                {not locked}
+  tone_11_nor0   Y   eco15_locked_length    {locked, length not zero}
 
   north_1_nor1   A   net207                 {not adv_q}
   north_1_nor1   B   _07876_                {not acc_run}
   north_1_nor1   Y   eco15_step_run         {step with the accumulators running}
 
-  north_1_ao0    A1  eco15_length_run       {}
-  north_1_ao0    A2  eco15_step_run         {}
-  north_1_ao0    Y   eco15_loss_window      {loss possible at this edge}
+  north_1_ao0    A1  eco15_step_run         {}
+  north_1_ao0    A2  net982                 {not core reset}
+  north_1_ao0    Y   eco15_step_window      {}
 
-  north_1_nand0  A   _38744_                {locked}
-  north_1_nand0  B   eco15_loss_window      {}
-  north_1_nand0  Y   eco15_locked_window_n  {}
+  north_1_nand0  A   eco15_locked_length    {}
+  north_1_nand0  B   eco15_step_window      {}
+  north_1_nand0  Y   eco15_loss_window_n    {no loss possible at this edge}
 
   north_1_nor0   A   _07873_                {in_lock}
-  north_1_nor0   B   eco15_locked_window_n  {}
+  north_1_nor0   B   eco15_loss_window_n    {}
   north_1_nor0   Y   eco15_loss             {loss of lock at this step}
 
   north_2_nand0  A   _21102_                {fetch_start}
@@ -40,8 +45,10 @@ set metal_change {
   north_2_nor0   B   eco15_kind_high        {}
   north_2_nor0   Y   eco15_clear            {status word copied}
 
+  north_1_inv1   A   net982                 {not core reset}
+  north_1_inv1   Y   eco15_reset            {core reset, for the flag alone}
   north_1_nor2   A   eco15_clear            {}
-  north_1_nor2   B   net590                 {core reset}
+  north_1_nor2   B   eco15_reset            {}
   north_1_nor2   Y   eco15_keep             {flag kept}
 
   north_1_mux0   A1  eco15_loss             {}
@@ -52,14 +59,10 @@ set metal_change {
   north_1_inv0   A   spare_north_1_flop0_scan  {flag, inverted}
   north_1_inv0   Y   eco15_lost             {flag}
 
-  north_1_nand1  A   eco15_clear            {}
-  north_1_nand1  B   eco15_lost             {}
-  north_1_nand1  Y   eco15_word_lost_n      {flag into the status word}
-  north_1_inv1   A   _38764_                {fetch_word[4] next, 1.4}
-  north_1_inv1   Y   eco15_word_old_n       {}
-  north_1_nand2  A   eco15_word_old_n       {}
-  north_1_nand2  B   eco15_word_lost_n      {}
-  north_1_nand2  Y   eco15_word_4           {fetch_word[4] next}
+  north_2_mux0   A1  eco15_clear            {}
+  north_2_mux0   A2  eco15_lost             {}
+  north_2_mux0   B1  _38764_                {fetch_word[4] next, 1.4}
+  north_2_mux0   Y   eco15_word_4           {fetch_word[4] next}
 
   north_0_nand0  A   _18367_                {address[3:0] zero}
   north_0_nand0  B   _08097_                {address[7:4] zero}

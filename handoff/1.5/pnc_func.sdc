@@ -63,7 +63,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [unit_registers u_ctrl]
 set_max_delay -ignore_clock_latency $ring_period -from [get_clocks clk] -to [unit_registers u_ring]
 set_false_path -hold -from [get_clocks clk] -to [unit_registers u_ring]
 
-set core [list -clock clk -reference_pin [get_pins {u_slice[0].u_delay.read_data[14]$_DFF_P_/CLK}]]
+set core [list -clock clk -reference_pin [get_pins {u_slice[0].u_delay.read_data[15]$_DFF_P_/CLK}]]
 set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.fetch_kind[2]$_SDFFE_PP0P_/CLK}]]
 set core_period [get_property [get_clocks clk] period]
 set ring_period [get_property [get_clocks ring_clk] period]
