@@ -783,3 +783,63 @@ Review of release 1.3
      - The README is short and each release's detail stands in its release
        notes.
      - README (under 200 lines); release notes 1.0 to 1.4.
+
+Release 1.5: loss-of-lock flag, a metal-only change
+===================================================
+
+Review of the plan
+------------------
+
+The plan's section on release 1.5 was read against the requirements, the
+locked limits of ``pnc_14`` and ``pnc_15`` and the released design, by a
+reader who had no part in it and who worked by reading alone. Three cases
+would have failed had the flag been built as first planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - Id
+     - Finding
+     - Fix
+     - Covered by
+   * - U1
+     - The lock counter moves only at steps, through its clock gate, while
+       the flag's spare flop sits on an ungated leaf. After the step that
+       loads a bad error, ``locked`` is 1 and ``in_lock`` 0 through every
+       cycle of the gap before the loss step, so a set term without the
+       step sets the flag early, and a kind-1 fetch in the gap reads
+       ``lost`` 1 with ``locked`` 1.
+     - The set term is ``adv_q & acc_run & locked & !in_lock`` with
+       LOCK.length not 0, written out in the specification (Release 1.5,
+       Function). It takes two NOR2, an AO22 and a NAND2 on 1.4's own
+       decodes, and is two gates from ``in_lock`` to the flop (run r36).
+     - The bench's ``lost`` run: a kind-1 fetch in a 12-cycle gap before
+       the loss step at step 1223 reads ``locked`` 1 and ``lost`` 0, the
+       next reads ``lost`` 1; the model's
+       ``test_fetch_in_a_gap_before_the_loss_step``; the same run fails on
+       a set term without ``adv_q``. Gate-level simulation of the final
+       netlist in sign-off (run r37).
+   * - U2
+     - The core clears the flag at the edge at which it copies a kind-1
+       word. A ring reset before the ring node takes the word drops it, so
+       a loss that the copy cleared is never reported.
+     - The interface description (Loss-of-lock flag) states the window and
+       that firmware takes the loss status as unknown after a ring reset;
+       the spares cannot close it.
+     - The bench's ``lost`` run: a ring reset 12.5 ns after the ring
+       samples the fetch, after the copy and before the node takes the
+       word, leaves FETCH reading 0 and the next word's flag 0, as the
+       interface description gives; one at 0.5 ns keeps the flag. The
+       model's ``test_ring_reset_drops_a_fetched_flag``.
+   * - U3
+     - The sign-off equivalence check compares the final netlist with a
+       fresh synthesis of the changed RTL, which in release 1.1 passed only
+       at a patience of 12, and a proof guided by an older release's stages
+       had left points undecided.
+     - ``signoff/pnc_15.toml`` sets patience 12 with its reason. The own
+       proof is guided by 1.5's synthesis stages.
+     - ``equiv`` and ``rtl`` of ``pnc_15`` in the recorded sign-off (run
+       r37). The own proof (``make metal-equiv``), guided by 1.5's stages:
+       1,267 of 1,267 compare points, once the flag's spare flop takes its
+       RTL name in the proof's copy of the netlist (run r36).

@@ -576,3 +576,94 @@ keeps it in its chain, or stitches the chain past it, and changes the
 chain's length or inversion that the hub's test program expects; the
 unit picture of 1.4 (``doc/layout_units_14.png``) shows where the groups
 stand.
+
+Release 1.5
+===========
+
+Release 1.5 is release 1.4 with a loss-of-lock flag, made as a metal-only
+change of 1.4's routed layout for wafers of 1.4 held before their metal
+layers. Only 1.4's spare cells carry it, and only M1 to M4 and the vias V1
+to V3 change. The views are built by ``make metal-views`` into
+``build/metal/views/``, the GDS by ``make metal-gds`` into
+``build/metal/flow/final.gds``, and the text views are kept in
+``handoff/1.5/``. The figures below are those of runs r36 and r37.
+
+What changes for the hub:
+
+- The ID register reads 0x504E4303 (1.1 to 1.4 read 0x504E4302), so that
+  firmware can tell the releases apart.
+- Bit 4 of a kind-1 (status) word is ``lost``: 1 if the loop lost lock at
+  least once since the previous kind-1 fetch, or since the core's reset
+  state ended. It was 0 before. Firmware reads it with the status word
+  it already fetches, and bit 0 ``locked`` still gives the state at the
+  copy. The interface description (Loss-of-lock flag) has the rules.
+- A ring reset after the core has copied a kind-1 word and before the
+  ring node has taken it (about three ``ring_clk`` cycles) drops the word,
+  and with it a flag that the copy has cleared. After a ring reset,
+  firmware takes the loss status as unknown and fetches a new status word.
+- The masks of M1 to M4 and V1 to V3. Every base layer and every mask from
+  V4 up, the supply grid's M8 and M9 included, is 1.4's; sign-off's frozen
+  check holds this against 1.4's final DEF.
+- 18 of the 406 spare cells are used, in the groups ``spare_tone_11``,
+  ``spare_north_0``, ``spare_north_1`` and ``spare_north_2`` (run r36 lists
+  them). ``spare_north_1_flop0`` is now the flag's register; it stays in
+  its scan chain at its place, so the chains keep their lengths and order,
+  but its scan value is the flag and no longer a constant.
+
+What does not change:
+
+- Outline, pins, their places and order, the power pins, and 1.4's LEF,
+  which is the same file in ``handoff/1.5/``.
+- The cells and their places, the fill, the clock tree (insertion 222.3,
+  229.2 and 236.8 ps at SS for the first, mean and last flop, skew 14.5 ps,
+  as 1.4's), the clocks, port budgets and modes.
+- Every other function, cycle for cycle: every output, history word and
+  ring response but the ID read and bit 4 of a status word.
+
+The timing views are 1.5's own and differ little from 1.4's. The
+largest changes, measured with the project's hand-off comparison
+(``signoff/checks/handoff_liberty.py``) against ``handoff/1.4/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Largest change, SS / FF
+     - Where
+   * - ``clk`` insertion (bound 10 ps)
+     - 4.4 / 5.5 ps later
+     - min and max alike: 114.4 / 220.3 ps at SS at the first slew,
+       against 110.4 / 216.1 ps
+   * - ``ring_clk`` insertion (bound 10 ps)
+     - 6.7 / 6.7 ps
+     - over the tables; 72.5 / 80.9 ps at SS at the first slew, against
+       71.5 / 79.3 ps
+   * - ``clk`` pin capacitance (bound 1 fF)
+     - 0.0 fF
+     -
+   * - Setup, ``func``
+     - 4.9 / 7.4 ps
+     - ``ring_node_id``, whose hit now also gates the ID bit through three
+       spare cells; it is a static strap
+   * - Setup, ``shift``
+     - 6.9 / 8.5 ps
+     - ``rst_n``, through the flag's reset gate into its flop
+   * - Hold
+     - 4.4 / 5.1 ps
+     - ``sym_in[218]``
+   * - Clock to output
+     - 5.4 / 6.0 ps
+     - ``sym_out``, ``scan_out``
+   * - Output transition
+     - 3.6 / 3.7 ps
+     - ``ring_out_data``
+
+The hand-off constraints count the port budgets from other reference
+registers (``u_slice[0].u_delay.read_data[15]`` and
+``u_ring.fetch_kind[2]`` where 1.4 names ``u_slice[3].u_lane3.q_cos[8]`` and
+``u_ring.fetch_kind[1]``), which sign-off's constraint helper picks near
+the mean clock arrival; the new register changes its pick. The two
+registers of ``clk`` arrive 1.3 ps apart at SS, which accounts for part of
+the shift of the insertion and of the port arcs; the rest was not traced.
+The hub re-times the block with 1.5's views, whose arcs pass sign-off with
+the same budgets (run r37).
