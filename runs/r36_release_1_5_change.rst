@@ -279,7 +279,7 @@ Equivalence
 ===========
 
 The own proof of the final netlist against 1.5's RTL (``make
-metal-equiv``) took four attempts:
+metal-equiv``) took four attempts, on the first build:
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +302,8 @@ metal-equiv``) took four attempts:
    * - 4
      - 1.5's stages alone, and the same copy
      - EQUIVALENT, 1,267 of 1,267 compare points, 327 s on 4 threads;
-       this is ``make metal-equiv``
+       this is ``make metal-equiv``, which on the second build proved
+       1,267 of 1,267 in 297 s on 4 threads
 
 A loss of lock takes some thousand steps to reach, so the search's short
 runs never see the flag set and pair nothing with the spare flop. The
