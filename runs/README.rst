@@ -404,3 +404,26 @@ paths, the diagnosis and the fix.
      -
      - 0
      -
+   * - `r36 <r36_release_1_5_change.rst>`_
+     - 2313eef
+     - release 1.5's change on 1.4's routed layout: 18 spare cells, 40 nets
+       routed again on M2 to M4, frozen check and routing pass, own proof
+       1,267 of 1,267
+     - +0 (18 spares used)
+     - +19.8 (the change's own timing, as 1.4's the same way)
+     -
+     - +9.1 (FF)
+     -
+     - 0
+     - 5,932
+   * - `r37 <r37_release_1_5_signoff.rst>`_
+     - 2313eef
+     - release 1.5's whole sign-off with ``--release``: every check passed
+       but ``record`` (no row yet); the figures then recorded
+     - 39,748 placed
+     - +26.3
+     - 0
+     - +8.5 (FF)
+     -
+     - 0
+     - 5,932

@@ -78,6 +78,26 @@ pnc_14,setup_slack_ns,0.026334
 pnc_14,synth_cells,35627
 pnc_14,timed_endpoints,25524
 pnc_14,wire_length_um,210340
+pnc_15,bench_cycles,3563
+pnc_15,bench_loop_delay,6
+pnc_15,bench_steady_end_ns,2850.3
+pnc_15,bench_steady_start_ns,475.9
+pnc_15,bench_symbols_per_cycle,16
+pnc_15,bench_workload_steps,2969
+pnc_15,cell_area_um2,5932.12
+pnc_15,core_area_um2,13060.6
+pnc_15,die_area_um2,13566
+pnc_15,excepted_endpoints,1483
+pnc_15,exceptions,14
+pnc_15,hold_slack_ns,0.008478
+pnc_15,logic_power_mw,26.646
+pnc_15,max_delays_ns,15.8
+pnc_15,period_ns,0.8
+pnc_15,power_mw,76.9865
+pnc_15,setup_slack_ns,0.026334
+pnc_15,synth_cells,35629
+pnc_15,timed_endpoints,25526
+pnc_15,wire_length_um,210601
 pnc_eco,bench_cycles,3507
 pnc_eco,bench_loop_delay,6
 pnc_eco,bench_steady_end_ns,3117.2
