@@ -23,6 +23,12 @@ nothing else of sign-off running. Every check passed but one:
            error run: runs/signoff.csv has no row for pnc_15: run once with --record, and commit it
    SIGNOFF FAIL pnc_15 (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
 
+A first ``--release`` run, on r36's first build, was stopped during its RTL
+check when the second build replaced that layout; every check that had
+ended by then had passed, and ``record`` had not yet run. A partial run of ``equiv`` and
+``rtl`` on the first build before it had passed ``equiv`` in 76 s and was
+stopped in ``rtl`` as well.
+
 The ``record`` check compares a run's main figures with the level's row in
 ``runs/signoff.csv``, which a run with ``--record`` writes; 1.5 had none
 yet. The same command then ran with ``--record`` and ``--only`` on the
