@@ -427,3 +427,15 @@ paths, the diagnosis and the fix.
      -
      - 0
      - 5,932
+   * - `r38 <r38_six_releases_clean.rst>`_
+     - 82ce3ae, d3416e2
+     - make signoff of the six releases from a clean checkout: every sum
+       as its release notes, PASS for 1.0, 1.1, 1.4, 1.5, OPEN for 1.2,
+       1.3 on their rows
+     -
+     - +26.3 (1.5)
+     - 0
+     - +8.5 (1.5)
+     -
+     - 0
+     -
