@@ -586,7 +586,8 @@ layers. Only 1.4's spare cells carry it, and only M1 to M4 and the vias V1
 to V3 change. The views are built by ``make metal-views`` into
 ``build/metal/views/``, the GDS by ``make metal-gds`` into
 ``build/metal/flow/final.gds``, and the text views are kept in
-``handoff/1.5/``. The figures below are those of runs r36 and r37.
+``handoff/1.5/``. The figures below are those of runs r36, r37, r39
+and r40.
 
 What changes for the hub:
 
@@ -620,9 +621,10 @@ What does not change:
 - Every other function, cycle for cycle: every output, history word and
   ring response but the ID read and bit 4 of a status word.
 
-The timing views are 1.5's own and differ little from 1.4's. The
-largest changes, measured with the project's hand-off comparison
-(``signoff/checks/handoff_liberty.py``) against ``handoff/1.4/``:
+The timing views are 1.5's own and lie within 0.3 ps of 1.4's in every
+class but one arc, measured with the project's hand-off comparison
+(``signoff/checks/handoff_liberty.py``) against ``handoff/1.4/`` in both
+directions, on the views of commit 61461d7 (run r39):
 
 .. list-table::
    :header-rows: 1
@@ -631,39 +633,40 @@ largest changes, measured with the project's hand-off comparison
      - Largest change, SS / FF
      - Where
    * - ``clk`` insertion (bound 10 ps)
-     - 4.4 / 5.5 ps later
-     - min and max alike: 114.4 / 220.3 ps at SS at the first slew,
-       against 110.4 / 216.1 ps
-   * - ``ring_clk`` insertion (bound 10 ps)
-     - 6.7 / 6.7 ps
-     - over the tables; 72.5 / 80.9 ps at SS at the first slew, against
-       71.5 / 79.3 ps
-   * - ``clk`` pin capacitance (bound 1 fF)
-     - 0.0 fF
+     - 0.01 / 0.01 ps
+     - 110.4 / 216.1 ps at SS at the first slew, as 1.4's
+   * - ``ring_clk`` insertion
+     - 0.09 / 0.01 ps
      -
-   * - Setup, ``func``
-     - 4.9 / 7.4 ps
-     - ``ring_node_id``, whose hit now also gates the ID bit through three
-       spare cells; it is a static strap
-   * - Setup, ``shift``
-     - 6.9 / 8.5 ps
-     - ``rst_n``, through the flag's reset gate into its flop
-   * - Hold
-     - 4.4 / 5.1 ps
-     - ``sym_in[218]``
-   * - Clock to output
-     - 5.4 / 6.0 ps
-     - ``sym_out``, ``scan_out``
-   * - Output transition
-     - 3.6 / 3.7 ps
-     - ``ring_out_data``
+   * - ``clk`` pin capacitance (bound 1 fF)
+     - 0.00 fF
+     -
+   * - Setup, ``func`` and ``shift``
+     - 0.29 / 0.10 ps later
+     - ``rst_n`` in ``shift``, through the flag's reset gate
+   * - Hold, later
+     - 0.07 / 0.04 ps
+     - ``ring_rst_n``, ``adv_en``
+   * - Hold, earlier
+     - 36.5 / 19.1 ps
+     - ``ring_node_id[0]`` only: ``ring_out_data[0]``'s register now takes
+       its D through the spare AO22 that sets the ID's bit 0, one cell
+       more on the shortest path. The hub's hold margin on this static
+       strap grows.
+   * - Clock to output, output transition
+     - 0.10 / 0.05 ps
+     - ``ring_out_data[16]``
 
-The hand-off constraints count the port budgets from other reference
-registers (``u_slice[0].u_delay.read_data[15]`` and
-``u_ring.fetch_kind[2]`` where 1.4 names ``u_slice[3].u_lane3.q_cos[8]`` and
-``u_ring.fetch_kind[1]``), which sign-off's constraint helper picks near
-the mean clock arrival; the new register changes its pick. The two
-registers of ``clk`` arrive 1.3 ps apart at SS, which accounts for part of
-the shift of the insertion and of the port arcs; the rest was not traced.
-The hub re-times the block with 1.5's views, whose arcs pass sign-off with
-the same budgets (run r37).
+The hand-off constraints count the port budgets from the same reference
+registers as 1.4's (``u_slice[3].u_lane3.q_cos[8]`` and
+``u_ring.fetch_kind[1]``) and are the same files as 1.4's. The hub re-times
+the block with 1.5's views, whose arcs pass sign-off with the same budgets
+(run r40).
+
+Views built before commit 61461d7 (runs r36 to r38) moved the ``clk``
+insertion up to 5.5 ps later and some arcs up to 8.5 ps against 1.4's.
+The cause was the final database of the change, which was read from the
+spliced DEF without the layers' resistance and capacitance that every
+stage of 1.4 sets; the views' extraction then guessed them from the
+layers' sizes. The step now sets them, and the DEF, GDS and netlist keep
+their sums (run r39).

@@ -51,7 +51,7 @@ What is delivered
    * - Review
      - ``doc/design_review.rst``, U1 to U3
    * - Run records
-     - ``runs/``, r36 and r37
+     - ``runs/``, r36 to r40
 
 Releases 1.0 to 1.4 keep their scripts, views and built files; nothing
 that 1.5 adds rebuilds them. The change needs 1.4's final routed database,
@@ -61,7 +61,10 @@ Built files
 ===========
 
 The built files are not kept in the repository. Built at 8 threads from
-commit 2313eef's scripts (run r36), release 1.5's have these SHA-256 sums:
+commit 61461d7's scripts (runs r36 and r39), release 1.5's have these
+SHA-256 sums. The SPEF is run r39's: the final database now keeps 1.4's
+layer resistance and capacitance, which changed the SPEF and the Liberty
+views and no other file.
 
 .. list-table::
    :header-rows: 1
@@ -77,12 +80,13 @@ commit 2313eef's scripts (run r36), release 1.5's have these SHA-256 sums:
    * - ``build/metal/views/pnc.v`` (final netlist)
      - ``571ddedc8aafebbc8a9abe333399709d873d00165e9a827ce71dd58619c25060``
    * - ``build/metal/views/pnc_ss.spef``, ``pnc_ff.spef``
-     - ``94f145ae30d9f4cca94cd742fcf037afe6df1b5d83a3d2ce073f9075694cdbe1``
+     - ``76f45835dfbdfb37e3e116da0fe4297bd7fea8e58399a8f755a57c711b4d1675``
 
 Results
 =======
 
-From run r37 (sign-off) and r36 (the change), beside release 1.4's run r30.
+From runs r37 and r40 (sign-off), r36 (the change) and r39 (the views),
+beside release 1.4's run r30.
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +155,11 @@ From run r37 (sign-off) and r36 (the change), beside release 1.4's run r30.
 Checks that passed
 ==================
 
+- Run r40, ``signoff run signoff/pnc_15.toml --release`` on commit
+  61461d7 with the rows that r37 recorded: ``SIGNOFF PASS pnc_15: 31
+  passed``, nothing open, in 2,142 s. Its ``rebuilt`` check holds the
+  views in ``handoff/1.5/`` that r39 rebuilt, and ``record`` matched all
+  22 figures. Release 1.5 is tag ``v1.5``.
 - Run r37, ``signoff run signoff/pnc_15.toml --release`` on r36's build
   (commit 2313eef): every check passed but ``record``, which failed
   because ``runs/signoff.csv`` had no row for ``pnc_15`` yet, so the
@@ -164,8 +173,8 @@ Checks that passed
   (28 of 30, the two survivors of releases 1.0 and 1.1), coverage (99.4%
   of lines), DRC, LVS, slack at SS, TT and FF in both modes, clocks,
   constraints, power, IR drop, the goals, and ``rebuilt`` on the views in
-  ``handoff/1.5/``. Run r37 then recorded the figures (``--record``).
-- Own checks (``make metal-checks``, 13 passed): floorplan and chains,
+  ``handoff/1.5/`` as they were before r39. Run r37 then recorded the figures (``--record``).
+- Own checks (``make metal-checks``, 13 passed, r39 on its views): floorplan and chains,
   utilization, aspect, SLVT share, loop delay, clock tree with its bound,
   four-state reset and ring of eight, scan shift through every chain, LEF,
   Liberty at SS and FF in both modes, eight copies placed and routed to
@@ -183,9 +192,11 @@ What stays open
 
 - The memories have typical views only, so power and IR are estimates.
 - The skew stands 0.5 ps under its bound, as 1.4's.
-- The timing views are 1.5's own: against 1.4's they move by up to 5.5 ps
-  in ``clk`` insertion and up to 8.5 ps in a few arcs (integration notes,
-  Release 1.5).
+- The timing views are 1.5's own: against 1.4's they move by at most
+  0.3 ps, but for ``ring_node_id[0]``'s hold time, which eases by up to
+  36.5 ps (integration notes, Release 1.5; run r39). Views built before
+  commit 61461d7 moved by up to 5.5 ps in ``clk`` insertion and 8.5 ps in a
+  few arcs, from a final database without the layers' resistance.
 - The bench list of ``pnc_15`` holds twelve runs, the most that sign-off
   takes, so the stall run with seed 2 stands aside for the ``lost`` run;
   it runs among release 1.1's runs on 1.5's RTL (``make metal-compat``).

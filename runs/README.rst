@@ -439,3 +439,27 @@ paths, the diagnosis and the fix.
      -
      - 0
      -
+   * - `r39 <r39_release_1_5_views.rst>`_
+     - 61461d7
+     - release 1.5's views: their 4 ps shift of ``clk`` insertion against
+       1.4's traced to a final database without layer RC, and removed;
+       views within 0.3 ps of 1.4's but ``ring_node_id[0]``'s hold; DEF,
+       GDS, netlist unchanged
+     -
+     -
+     -
+     -
+     -
+     - 0
+     - 5,932
+   * - `r40 <r40_release_1_5_release.rst>`_
+     - 61461d7
+     - ``signoff run signoff/pnc_15.toml --release``: SIGNOFF PASS, 31
+       passed, record 22 of 22, nothing open
+     - 39,748 placed
+     - +26.3
+     - 0
+     - +8.5 (FF)
+     -
+     - 0
+     - 5,932

@@ -98,4 +98,4 @@ lines, 99.3% of branches.
 Not done
 ========
 
-- The ``--release`` run on the recorded rows.
+- The ``--release`` run on the recorded rows. Done in r40 (SIGNOFF PASS, 31 passed).

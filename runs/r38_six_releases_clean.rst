@@ -109,4 +109,5 @@ Not done
 ========
 
 - ``signoff run signoff/pnc_15.toml --release`` on the recorded rows, and
-  the tag ``v1.5``.
+  the tag ``v1.5``. Done in r40, on commit 61461d7 after r39
+  rebuilt the views: SIGNOFF PASS, 31 passed; tag ``v1.5``.
