@@ -51,7 +51,7 @@ What is delivered
    * - Review
      - ``doc/design_review.rst``, U1 to U3
    * - Run records
-     - ``runs/``, r36 to r40
+     - ``runs/``, r36 to r41
 
 Releases 1.0 to 1.4 keep their scripts, views and built files; nothing
 that 1.5 adds rebuilds them. The change needs 1.4's final routed database,
@@ -160,6 +160,10 @@ Checks that passed
   passed``, nothing open, in 2,142 s. Its ``rebuilt`` check holds the
   views in ``handoff/1.5/`` that r39 rebuilt, and ``record`` matched all
   22 figures. Release 1.5 is tag ``v1.5``.
+- Run r41, ``make signoff`` of the six releases on a clean checkout of
+  commit eb66f4a: every built file with the sums above and those of
+  releases 1.0 to 1.4, and ``pnc_15`` PASS (SIGNOFF PASS, 31 passed; own
+  checks 13 of 13). CI on a fresh clone of eb66f4a: 17 passed.
 - Run r37, ``signoff run signoff/pnc_15.toml --release`` on r36's build
   (commit 2313eef): every check passed but ``record``, which failed
   because ``runs/signoff.csv`` had no row for ``pnc_15`` yet, so the

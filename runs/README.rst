@@ -463,3 +463,15 @@ paths, the diagnosis and the fix.
      -
      - 0
      - 5,932
+   * - `r41 <r41_six_releases_clean.rst>`_
+     - eb66f4a
+     - make signoff of the six releases from a clean checkout of one
+       commit: every sum as its release notes, PASS for 1.0, 1.1, 1.4,
+       1.5, OPEN for 1.2, 1.3 on their rows; CI 17 of 17
+     -
+     - +26.3 (1.5)
+     - 0
+     - +8.5 (1.5)
+     -
+     - 0
+     -
