@@ -6,8 +6,10 @@ EQUIV_RTL ?= $(RTL_FILES)
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_OUT ?= $(BUILD)/equiv
 EQUIV_BUDGET ?= 2400
-# Views of a release's cells beyond the shared ones, such as SLVT flops
+# Views of a release's cells beyond the shared ones, such as SLVT flops,
+# and of its memories
 EQUIV_EXTRA_LIBS ?=
+EQUIV_MACRO_LIBS ?= $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 EQUIV_RTL_FILES = $(sort $(foreach path,$(EQUIV_RTL),$(if $(wildcard $(path)/*.sv),$(wildcard $(path)/*.sv),$(path))))
 hint_copy = in/$(subst /,_,$(patsubst %/,%,$(1)))
@@ -22,8 +24,7 @@ EQUIV_SCAN_OUTPUTS := scan_out
 EQUIV_DIR = $(shell realpath -m $(EQUIV_OUT))
 EQUIV_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(EQUIV_EXTRA_LIBS) \
-  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(EQUIV_EXTRA_LIBS) $(EQUIV_MACRO_LIBS)
 comma := ,
 yaml_list = [$(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))]
 

@@ -5,6 +5,8 @@ SYNTHESIS ?= gatesyn
 SYNTHESIZE = $(SYNTHESIS) tools/synth.tcl
 # Release 1.4's synthesis at 1.25 GHz
 SYNTHESIZE_SPEED = $(SYNTHESIS) tools/synth_speed.tcl
+# Release 1.6's synthesis on its own memories
+SYNTHESIZE_SHORT = $(SYNTHESIS) tools/synth_short.tcl
 
 # Floorplan, power grid, scan, placement, clock tree and routing. The
 # layout scripts take laypnr's own options from layout_options.tcl.
