@@ -101,13 +101,17 @@ final: $(FLOW_DIR)/13_final.odb
 GDS := $(FLOW_DIR)/final.gds
 gds: $(GDS)
 
+# A release on other memories names them in GDS_MACROS
+GDS_MACROS ?=
+GDS_MACRO_OPTION = $(if $(GDS_MACROS),-rd macros="$(GDS_MACROS)")
+
 $(STAMP_DIR)/gds.sha256: $(FLOW_DIR)/13_final.odb flow/merge_gds.py FORCE
-	$(call write_stamp,klayout flow/merge_gds.py)
+	$(call write_stamp,klayout flow/merge_gds.py $(GDS_MACRO_OPTION))
 
 $(GDS): $(STAMP_DIR)/gds.sha256
 	rm -f $(FLOW_DIR)/logs/gds.log
 	$(TIMED) $(FLOW_DIR)/logs/gds.log klayout -zz -r flow/merge_gds.py -rd platform=$(PLATFORM_DIR) \
-	  -rd def_file=$(FLOW_DIR)/final.def -rd gds=$@ >> $(FLOW_DIR)/logs/gds.log 2>&1
+	  -rd def_file=$(FLOW_DIR)/final.def -rd gds=$@ $(GDS_MACRO_OPTION) >> $(FLOW_DIR)/logs/gds.log 2>&1
 
 # Pictures of the final layout: the cells and memories, the cells coloured
 # by unit, and the power grid
@@ -188,3 +192,4 @@ include relayout/relayout.mk
 include r13/r13.mk
 include speed/speed.mk
 include eco/metal/metal.mk
+include short/short.mk

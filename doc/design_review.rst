@@ -843,3 +843,96 @@ would have failed had the flag been built as first planned.
        r37). The own proof (``make metal-equiv``), guided by 1.5's stages:
        1,267 of 1,267 compare points, once the flag's spare flop takes its
        RTL name in the proof's copy of the netlist (run r36).
+
+Release 1.6: short-reach derivative on smaller memories
+=======================================================
+
+Review of the plan
+------------------
+
+The plan's section on release 1.6 was read against the requirements, the
+locked limits of ``pnc_16``, the released specification and interface
+description, and the kit's abstracts and Liberty of the old and new
+memories, by a reader who had no part in it and who worked by reading
+alone. It found one serious fault and three minor ones. The plan was
+changed, and each case is covered below. Run numbers marked r4x stand for
+the runs that record them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - 1.4's leaf balance trades setup for skew down to a floor of 14 ps
+       on its estimate from the global routes, a floor set for 1.4's goal
+       of +10 ps. A 1.6 layout that reaches the balance at +30 ps could
+       fall to 14 ps there, and with r29's gap of 3.9 ps between the
+       estimate (+18.3 ps) and the extraction (+22.2 ps) it would sign
+       off near +17.9 ps against 1.6's goal of +20 ps.
+     - serious
+     - The floor is derived from 1.6's own goal: at least 20 ps on the
+       estimate, or the setup before the balance where that is lower
+       (``setup_allowed`` in ``short/leaf_balance.tcl``). The run record
+       gives the estimate beside the extraction.
+     - run r4x: the balance stage's report of its floor (20 ps) and of
+       setup at SS after the balance, beside the extracted figure of the
+       same layout; the locked setup goals of ``pnc_16`` at SS in
+       ``func`` and ``shift`` in sign-off run r4x
+   * - V2
+     - The outline was to be sized at the derivative's RTL freeze from
+       its own netlist at 65%, under a die ceiling of 11,000 um2 with
+       46 um2 to spare. A netlist of 5,515 um2, 0.7% over 1.1's, needs
+       10,550 um2 of core, which rounds to 1,608 sites by 451 rows and a
+       die of 11,029 um2, over the goal.
+     - minor
+     - The core is fixed now as numbers, 1,604 sites by 449 rows
+       (86.616 x 121.23 um, die 88.776 x 123.39 um, 10,954 um2), and the
+       starting utilization of 1.6's netlist is reported against it.
+     - the ``die_area_um2`` goal of ``pnc_16`` in sign-off run r4x; the
+       floorplan check of 1.6 (``signoff/checks/floorplan_16.tcl``),
+       which holds the site and row counts and the die against the plan's
+       numbers, in run r4x
+   * - V3
+     - The plan gave the delay memory's pin spacing as 0.12 um (0.16 um
+       on the 128x64). The abstracts put the pins 0.096 um apart, every
+       second M4 track, against 0.144 um, every third, and the history
+       memory's 0.144 um against 0.288 um. Release 1.0's access from the
+       side on M4, with M5 closed over the pin column, was proven at the
+       wider spacing only.
+     - minor
+     - The figures are corrected. Slice 0's delay memory with its part of
+       the input strip is routed alone as a trial before the first full
+       layout, and the fallback is named in advance: the keep-out west of
+       the column widened from 2.0 to 3.0 um, then the M5 closure from
+       0.1 to 0.3 um (design specification, Release 1.6, Pin access).
+     - run r4x: the trial's pin access (memory pins without a wire) and
+       the router's faults at the column (``make short-pin-trial``);
+       sign-off's routing and DRC on the full layout in run r4x
+   * - V4
+     - The plan listed only a wrap at 256 among 1.5's test differences
+       and called ring responses unchanged. After 166 records hp reads
+       166 in 1.5 and 38 in 1.6, and HISTORY reads 0x00004000 after reset
+       against 0x00008000, so 1.5's ``lost`` case and every case that
+       reads HISTORY differ in fields the plan did not list.
+     - minor
+     - The listed differences name the ID, DELAY above 63, HISTORY's
+       reset value and post above 127, hp from 128 records on, and
+       history words after a wrap at 128 (interface description, Smaller
+       memories). Each 1.5 case that differs is listed by name with its
+       fields.
+     - ``make short-compat``: 1.5's cases on 1.6's RTL against 1.6's
+       model, with the list of differing cases and their fields (run
+       r4x)
+
+The reader also checked the memories' areas, the column against the core
+height (the 2.31 um gaps), the port pin spacing, the delay line at D = 63
+and in gaps, an apply that changes D while running, post clamped at 127,
+history fetches above 127, the DELAY clamp and reset value, the new
+memories' timing, the locked limits and the spare flops' share of the
+power margins, and found no fault there, though the power margins are
+tight.

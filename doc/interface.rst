@@ -162,8 +162,9 @@ the shadow, and an apply copies every shadow to the core at once.
    * - 0x00
      - ID
      - RO
-     - 0x504E4301 (1.0), 0x504E4302 (1.1 to 1.4), 0x504E4303 (1.5)
-     - block identifier and release
+     - 0x504E4301 (1.0), 0x504E4302 (1.1 to 1.4), 0x504E4303 (1.5),
+       0x504E4304 (1.6)
+     - block identifier and release (IDs, below)
    * - 0x01
      - NODE
      - RO
@@ -174,6 +175,7 @@ the shadow, and an apply copies every shadow to the core at once.
      - RW
      - 24
      - [6:0] D, delay-line length in steps; a write below 16 stores 16
+       (release 1.6: [5:0], below)
    * - 0x05
      - FRAC_DELAY
      - RW
@@ -195,7 +197,8 @@ the shadow, and an apply copies every shadow to the core at once.
      - RW
      - 0x00008000
      - [7:0] decimation; [15:8] post, records after a trigger;
-       [16] trigger_on_loss
+       [16] trigger_on_loss (release 1.6: reset 0x00004000, post at most
+       127, below)
    * - 0x10 + i
      - COEF_i (i = 0..7)
      - RW
@@ -223,7 +226,8 @@ the shadow, and an apply copies every shadow to the core at once.
      - 0
      - write: [2:0] kind, [15:8] history address. Read: [0] busy; [1] ready;
        [2] not_frozen; [3] core_in_reset; [4] rejected; [10:8] kind and
-       [23:16] address of the word held
+       [23:16] address of the word held (release 1.6: history address
+       modulo 128, below)
    * - 0x23
      - FETCH_DATA_LO
      - RO
@@ -361,6 +365,94 @@ FETCH_DATA as well, and with it a word that firmware has not yet read.
 Firmware therefore takes the loss status as unknown after a ring reset. The
 first kind-1 word after the reset reports every loss from the reset on.
 
+Smaller memories (release 1.6)
+------------------------------
+
+Release 1.6 keeps release 1.5's registers and behaviour on a 64-word delay
+line and a 128-word history. Only the ranges below change, and the ID.
+Every other field, rule and timing is 1.5's, cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Field
+     - Releases 1.0 to 1.5
+     - Release 1.6
+   * - DELAY.D
+     - [6:0], 16 to 127; a write below 16 stores 16
+     - [5:0], 16 to 63. D is taken from bits [6:0] of the write as
+       before: 64 to 127 store 63, 0 to 15 store 16. Bit 6 reads 0.
+   * - HISTORY.post
+     - [15:8], 0 to 255, reset 128
+     - [14:8], 0 to 127, reset 64. A write of 128 to 255 stores 127, and
+       bit 15 reads 0.
+   * - HISTORY after reset
+     - 0x00008000
+     - 0x00004000
+   * - hp, bits [23:16] of the kind-1 word
+     - 0 to 255
+     - 0 to 127, advancing modulo 128; bit 23 reads 0
+   * - FETCH address for kind 0, bits [15:8] of the write
+     - the word at that address
+     - the word at the address modulo 128 (bit 7 ignored)
+   * - FETCH status, bits [23:16]
+     - the address as written
+     - the address as written, bit 7 included
+   * - ID
+     - 0x504E4301 to 0x504E4303
+     - 0x504E4304
+
+A post count of 127 keeps the record taken at the trigger: the recorder
+freezes after 127 more records, when the buffer holds exactly the trigger's
+record and the records after it. A kind-0 fetch of address 128 returns the
+word at address 0 and one of 255 the word at 127, while FETCH's status reads
+128 and 255. hp wraps after 128 records, so after 166 records since the arm
+release 1.5 reads hp 166 and release 1.6 reads 38; rc counts on to 166 in
+both. Once the recorder has wrapped, address a holds record a + 128 (or a
+later one at every further 128), counted from the arm, where 1.5 holds
+record a until it wraps at 256.
+
+With D at most 63 the delay line still never reads and writes one address
+in the same cycle. An output is zero when it is read from a delay-line word
+not written since the core's reset state ended, as before, and the count of
+written words stops at 63.
+
+IDs
+^^^
+
+Firmware reads ID before it relies on a field whose range depends on the
+release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Releases
+     - Delay D (steps)
+     - Walk-off covered (cycles)
+     - History depth (words)
+   * - 0x504E4301
+     - 1.0
+     - 16 to 127
+     - -8 to +103
+     - 256
+   * - 0x504E4302
+     - 1.1 to 1.4
+     - 16 to 127
+     - -8 to +103
+     - 256
+   * - 0x504E4303
+     - 1.5
+     - 16 to 127
+     - -8 to +103
+     - 256
+   * - 0x504E4304
+     - 1.6
+     - 16 to 63
+     - -8 to +39
+     - 128
+
 Fetched words
 -------------
 
@@ -378,8 +470,8 @@ fields are consistent with each other.
      - [0] locked; [1] frozen; [2] armed, waiting for a trigger; [3] running,
        the step count has reached L_LF + 1; [4] lost, a loss of lock since
        the previous kind-1 fetch (release 1.5, reads 0 in releases 1.0 to
-       1.4); [23:16] hp, the next history address; [63:32] rc, records since the
-       last arm
+       1.4); [23:16] hp, the next history address (0 to 127 in release
+       1.6); [63:32] rc, records since the last arm
    * - 2
      - [31:0] steps since the core's reset state ended; [63:32] stamp of the
        last apply

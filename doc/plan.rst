@@ -2014,3 +2014,351 @@ Targets
    * - Hand-off
      - GDS, LEF, Liberty at SS and FF in both modes, netlist, SPEF and SDC
        at 1.25 GHz
+
+Release 1.6: short-reach derivative on smaller memories
+=======================================================
+
+Hubs whose leaves sit within short reach see far less walk-off between the
+pilot and the data than the +103 cycles that the 128-word delay line
+covers, and their firmware needs a shorter history window. Release 1.6 is
+release 1.5's function at 1.125 GHz with a 64-word delay line and a
+128-word history on smaller memories, in an outline sized at release 1.3's
+65% starting utilization. It is a new implementation from RTL to GDS and
+not a drop-in for any earlier release: the hub places its copies from
+1.6's LEF and times them with 1.6's views.
+
+The RTL, model and testbench of 1.6 are patches on release 1.5's patched
+copies (1.1's patches, then 1.5's), applied to a copy. The patches, the
+layout's scripts and settings are in ``short/``, the build folder is
+``build/short``, and ``signoff/pnc_16.toml`` signs the level ``pnc_16``
+off. Its locked limits stand alone, since 1.0's name 1.0's memories in
+their power estimates: they hold 1.0's clocks, modes, port budgets, drop,
+routing layers and cell ceiling, the new memories' power estimates (4 mW
+for each delay memory, 3 mW for the history memory), the throughput goal
+and 1.6's goals. Ports, port names, clocks and modes are 1.0's.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Releases 1.0 to 1.5
+     - Release 1.6
+   * - Delay memory (1R1W), one per slice
+     - ``fakeregfile_128x64``
+     - ``fakeregfile_64x64``
+   * - Its size
+     - 8.36 x 33.6 um, 280.9 um2
+     - 8.36 x 28.0 um, 234.1 um2
+   * - Its signal pins (208)
+     - 0.144 um apart, every third M4 track
+     - 0.096 um apart, every second M4 track
+   * - History memory (1RW)
+     - ``fakeram_256x64``
+     - ``fakeram7_128x64``
+   * - Its size
+     - 16.72 x 42.0 um, 702.2 um2
+     - 16.72 x 21.6 um, 361.2 um2
+   * - Its signal pins
+     - 0.288 um apart
+     - 0.144 um apart
+   * - All five memories
+     - 1,825.8 um2
+     - 1,297.5 um2
+
+Both new memories have every signal pin on their west edge at R0, on M4,
+and block M1 to M4 over themselves, as the old ones do. Each sits behind
+its own wrapper (``pnc_sram_1r1w_64x64``, ``pnc_sram_1rw_128x64``) with
+its own simulation model. Both have typical-only Liberty, so their timing
+takes the 10% derate and every figure that rests on them is an estimate.
+The power estimates are the mission's, 4 mW for each delay memory and
+3 mW for the history memory.
+
+Function
+--------
+
+Against release 1.5, only the depths change, and the fields that show
+them:
+
+- DELAY.D runs from 16 to 63. D is still taken from bits [6:0] of a
+  write: 64 to 127 store 63, as a value below 16 stores 16. The tone
+  path's padding is unchanged, so zero walk-off stays at D = 24, and 1.6
+  covers walk-offs from -8 to +39 cycles.
+- The delay line follows the 64-word depth. The write pointer wp(s) is
+  s mod 64, the read address is wp(s) - D(s) mod 64, and the written-word
+  count wc becomes min(wc + 1, 63) at every step s >= 1. A read is valid
+  when D <= wc, as before. With D from 16 to 63 the delay line still never
+  reads and writes one address in the same cycle.
+- The history holds 128 words. The next history address hp (fetch kind
+  1) counts 0 to 127 and advances mod 128, and bit 23 of the kind-1 word
+  reads 0.
+- HISTORY.post counts the records after a trigger as before. A write above
+  127 stores 127, so the record taken at the trigger is never overwritten
+  before the freeze, and its reset value is 64, half the buffer, as 128
+  was for 256 words.
+- A history fetch (kind 0) ignores bit 7 of its address and returns the
+  word at the address modulo 128. FETCH's status shows the address as
+  written.
+- The ID reads 0x504E4304. The interface description's ID table gives
+  each ID's delay range and history depth, so that firmware knows which
+  memories it talks to.
+
+Everything else is release 1.5's, cycle for cycle: every output for D
+from 16 to 63, the PLL, the squelch, the loss-of-lock flag (here
+synthesized from the RTL rather than wired in spare cells), the stamps,
+the crossings and the resets. Ring responses differ only where the sizes
+show: the ID, DELAY after a write above 63, HISTORY after reset (post 64)
+or after a write of post above 127, hp once 128 or more records have been
+taken since the arm (1.5 reads 166 after 166 records, 1.6 reads 38), and
+history words once the recorder has wrapped at 128. The model takes both
+depths as parameters, so one model serves 1.5 and 1.6 and stays bit-exact
+at the output and in the history buffer.
+
+Release 1.5's cases run on 1.6's RTL against 1.6's model, and ``make
+short-compat`` lists by name every case whose result differs from 1.5's,
+with the fields that differ. Directed cases cover D at 16, 24 and 63,
+writes of 64 and 127, D changed by an apply while running and the stall
+run with random gaps at D = 63; post at 127, a write of 200 and its reset
+value, a trigger after a wrap at 128 with the trigger's record checked,
+fetches of addresses 127, 128 and 255, and hp after 200 records; each
+reset alone in mid-traffic with an access in the first cycle after it
+ends; and the ID.
+
+Outline
+-------
+
+The outline is fixed as numbers, as 1.3's was, and is not sized again from
+1.6's netlist. Release 1.1's scan-mapped cells take 5,478.6 um2, about
+1% of spare cells adds 45 um2, and the memories take 1,297.5 um2, so 65%
+starting utilization needs (5,478.6 + 45 + 1,297.5) / 0.65 = 10,494 um2
+of core. With the height about 1.4 times the width in whole sites
+(0.054 um) and rows (0.27 um), the core is 1,604 sites by 449 rows,
+86.616 x 121.23 um (10,500.5 um2, aspect 1.400). A 1.08 um margin makes
+the die 88.776 x 123.39 um, 10,954 um2, under the locked goal of
+11,000 um2. That is 6.4% less die than 1.3 and 19.3% less than 1.0 to
+1.5.
+
+The counts stay fixed because a netlist only 0.6% larger than 1.1's
+would round up to 1,608 sites by 451 rows and a die over the goal. The
+starting utilization of 1.6's own synthesized netlist is reported against
+them: [FILL from the floorplan run r4x: cells ____ um2 and memories
+1,297.5 um2 in 10,500.5 um2 of core, ____%].
+
+Floorplan
+---------
+
+The shorter delay memories fit in one column again: 4 x 28.0 = 112 um
+against 121.23 um of core. They stand at R0, pins west, behind a strip of
+9.18 um along the west edge, slice 0 at the south. Each is centred in its
+slice's band of 30.31 um, which leaves 2.31 um between neighbours. All of
+that is keep-out: the halo is 1.16 um above and below each memory and
+2.0 um beside it, so no row and no cell stands between two memories of
+the column. The strip keeps 7.18 um of
+rows west of the keep-out (x 1.08 to 8.26), and the column's keep-out ends
+at x 20.62, where the tone path begins. Every memory moves by less than a
+track pitch so that its pins lie on the M4 tracks, and M5 is closed over
+each pin column (0.1 um wide) as in 1.0.
+
+The tone path stays in the middle of the core, the slices' tables and
+derotators east of it in their bands, and the output registers along the
+east edge. The history memory (16.72 x 21.6 um) stands under the north
+edge with its keep-out against the column's, at MY, so that its pins face
+east towards the ring node under the ring pins. Standing against the
+column, it leaves no sliver of rows between the two keep-outs, and its
+east edge lies 5.0 um west of the middle. ``adv_en``,
+``clk`` and ``rst_n`` enter at the middle of the north edge.
+
+Pins keep their sides and lane order: ``sym_in`` on the west edge and
+``sym_out`` on the east edge with lane 0 at the south, re-spaced over the
+shorter edges (256 pins over 121.23 um, about 0.47 um each), the ring
+ports on the north edge east of the middle, and the test ports on the
+south edge, as in 1.3.
+
+Pin access
+----------
+
+The delay memory's pins stand on every second M4 track, where 1.0's
+access from the side on M4 with M5 closed over the pin column was proven
+on every third only. Before the first full layout, slice 0's delay memory
+with its part of the input strip is therefore routed alone on the placed
+layout (``make short-pin-trial``). The trial keeps every signal net that
+touches the memory and every net whose pins all lie in slice 0's band
+west of the memory's east keep-out, and leaves the clock out, since its
+tree is not built yet. It is judged by the memory's connected pins that
+carry no wire and by the router's faults at the column, and its run
+record gives both.
+
+If the trial leaves pins unreached or faults at the column, the fallback
+is fixed in advance, in two steps, each routed again as a trial:
+
+1. The keep-out west of the column is widened from 2.0 to 3.0 um
+   (``macro_halo_x``). The extra micron is taken from the strip side, and
+   the strip keeps its 7.18 um of rows because the column moves 1 um east
+   (a strip of 10.18 um). The setting is one figure for both sides, so
+   the keep-out east of the column ends 2 um further east, at x 22.62, and
+   the boxes of the regions that border a keep-out follow it, the
+   history memory with them.
+2. If faults remain where the vias land on the pins, the M5 closure over
+   each pin column is widened from 0.1 to 0.3 um
+   (``memory_pin_keepout``), so that no M5 wire passes over the pins and
+   every pin is reached from the side on M4.
+
+A fault that both steps leave changes the floorplan, and that change is
+reviewed as a change of the plan before the first full layout.
+
+Power grid
+----------
+
+The grid is 1.3's. M5 runs at 2.7 um, half the kit's pitch, which cured
+1.3's peak drop in the strip west of the delay column at the memory clock
+buffers (1.65% in r20, 0.78% in r21). The strip's 7.18 um of rows hold two
+or three strap pairs. M8 carries no signals and runs at 5.4 um, a quarter
+of the M9 pitch. The M9 pins keep the 21.6 um pitch that the hub's grid
+continues. Over the memories, M5 pairs every 1.08 um and M7 straps take
+the current to M8, and M6 pairs every 1.35 um, built as a grid of their
+own, shorten the path from the memories' M5 to M7, as in 1.4. The first
+full layout reports the drop on both rails and where it peaks.
+
+Clock tree
+----------
+
+``clk`` is built as in 1.2: the root buffer under the clock pin, two half
+buffers, one branch buffer to at most six gates or stand-ins of one
+region, one leaf level behind each gate, and the memories on a memory
+trunk buffer beside the root, each behind its own BUFx24. The leaves are
+balanced again on the global routes' parasitics, as in 1.4, by a stage
+between global and detailed routing, since 1.3's tree, balanced on the
+placement, came out at 15.5 ps against the bound of 15 ps. Skew is at most
+15 ps by the project's own measure.
+
+The balance trades setup for skew down to a setup floor. 1.4's floor of
+14 ps was set for a goal of +10 ps. In r29 the estimate read +18.3 ps
+where the extraction gave +22.2 ps, a gap of 3.9 ps, so that floor would
+let 1.6 sign off near +18 ps against its goal of +20 ps. 1.6's floor is
+therefore derived from its own goal: 20 ps on the estimate, or the setup
+before the balance where that is lower, since the balance never makes the
+worst path worse. The run record gives the estimate beside the
+extraction.
+
+``ring_clk`` keeps its tree from the tree builder with 1.0's root cell.
+The insertion is stated in the integration notes and the Liberty views.
+
+Spare cells
+-----------
+
+Spare cells are placed as in 1.4, about 1% of the placed cells in groups
+of 14 in every region: logic cells with their inputs tied and their
+outputs open, and a scan flop clocked from its region's ungated leaf and
+stitched into its region's chain. The groups are shared out by the
+regions' cell area: 2 in the strip, 12 in the tone path, 3 in each slice
+and 3 in the north region, 406 cells in all.
+
+Regions
+-------
+
+Membership follows the data, as in 1.2: configuration registers go with
+the unit that they configure, and the input stage's final sum with the
+tone path. Each region's box is sized from 1.6's own unit areas, placed
+and repaired behind the tree, at the fills at which 1.3 placed them, and
+the boxes follow the memories' keep-outs. The regions are fences for the
+global placement only, at a target density of 0.76, above the fullest
+region's fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Box (um)
+     - 1.6's cells and spares (um2)
+     - Fill
+   * - strip
+     - input, delay_0 to delay_3
+     - [FILL r4x]
+     - [FILL r4x]
+     - [FILL r4x]
+   * - tone
+     - final sum, tone filter, PLL, interpolator
+     - [FILL r4x]
+     - [FILL r4x]
+     - [FILL r4x]
+   * - slice_0 to slice_3
+     - one slice each
+     - [FILL r4x]
+     - [FILL r4x]
+     - [FILL r4x]
+   * - north
+     - history, ring node, control
+     - [FILL r4x]
+     - [FILL r4x]
+     - [FILL r4x]
+
+The first layout is judged at global routing (overflow by layer and the
+congestion map) and after the tree's repair (cell area and setup) before
+detailed routing.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (r21)
+     - Release 1.6
+   * - Die area
+     - 11,699 um2
+     - at most 11,000 um2 (locked goal): 1,604 sites by 449 rows, fixed
+       (floorplan check)
+   * - Clocks, budgets, uncertainty, OCV, IR 3%, routing to M7, cells
+     - met
+     - met (locked limits)
+   * - Setup slack at SS, ``func`` and ``shift``
+     - +34.4 ps
+     - at least +20 ps (locked goal)
+   * - Hold slack at FF, ``func`` and ``shift``
+     - +7.3 ps
+     - at least +6 ps (locked goal)
+   * - Logic power at TT on the workload
+     - 23.09 mW
+     - at most 23.2 mW (locked goal)
+   * - Clock network power at TT
+     - 4.90 mW
+     - at most 5.0 mW (locked goal)
+   * - Cell area, spare cells included
+     - 5,817 um2
+     - at most 6,100 um2 (locked goal)
+   * - Static IR drop
+     - 0.78%
+     - at most 1.05%, the block's share (locked goal)
+   * - Throughput
+     - 16 symbols a cycle
+     - 16 symbols in every enabled cycle (locked goal, bench)
+   * - SLVT share of placed cells
+     - 12.1%
+     - at most 28% (own check)
+   * - PLL loop delay
+     - 6
+     - 6 (own check)
+   * - ``clk`` skew, own measure
+     - 15.5 ps (listed miss)
+     - at most 15 ps (own check)
+   * - Unit regions
+     - 90% or more
+     - at least 90% of each unit's cells in its region (own check)
+   * - Spare cells
+     - none
+     - about 1% of placed cells, in every region (run record)
+   * - Routing
+     - clean
+     - 0 overflow after global routing, sign-off DRC and LVS clean
+   * - Equivalence
+     - proved
+     - final netlist equal to its synthesis, and proved equal in full to
+       1.6's RTL
+   * - Hand-off
+     - 1.3's views
+     - GDS, LEF, Liberty at SS and FF in both modes, netlist, SPEF and
+       SDC; eight copies placed and routed to from the LEF

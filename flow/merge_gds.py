@@ -1,5 +1,5 @@
 # GDS of the final layout: its DEF, with the kit's cell layouts merged in
-# Run as: klayout -zz -r flow/merge_gds.py -rd platform=DIR -rd def_file=FILE -rd gds=FILE
+# Run as: klayout -zz -r flow/merge_gds.py -rd platform=DIR -rd def_file=FILE -rd gds=FILE [-rd macros=NAMES]
 
 import glob
 import os
@@ -9,17 +9,20 @@ import pya
 
 # Layers, datatypes and units come from the platform's technology file.
 # Its LEF paths would count from the DEF's folder, so all LEFs are given
-# here with absolute paths.
+# here with absolute paths. A release on other memories names them with
+# -rd macros="NAME NAME".
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
-lefs = [os.path.join(platform, "lef", name) for name in (
+try:
+    memories = macros.split()
+except NameError:
+    memories = ["fakeregfile_128x64", "fakeram_256x64"]
+lefs = [os.path.join(platform, "lef", name) for name in [
     "asap7_tech_1x_201209.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "fakeregfile_128x64.lef",
-    "fakeram_256x64.lef",
-)]
+] + [memory + ".lef" for memory in memories]]
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 # Cells are left empty, to be filled from the kit's GDS

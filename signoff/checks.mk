@@ -118,6 +118,24 @@ check-utilization-13: $(CHECK_DEF) $(CHECK_START_DEF) $(R13_CHECK_FILES)
 check-aspect-13: $(CHECK_DEF) $(R13_CHECK_FILES)
 	$(call layout_check,aspect_13,CHECK_DEF=$(CHECK_DEF))
 
+# Release 1.6's floorplan, utilization and aspect: the fixed outline under
+# the die area limit, one column of delay memories, the pins and the
+# regions, against release 1.6's settings and regions (run in 1.6's make,
+# whose FLOW_DIR is its layout and whose CHECK_SETTINGS name its memories)
+R16_CHECK_FILES := short/settings.tcl short/libraries.tcl short/regions.tcl relayout/units.tcl \
+  signoff/pnc_16.limits.toml signoff/checks/floorplan_16_targets.tcl
+
+.PHONY: check-floorplan-16 check-utilization-16 check-aspect-16
+
+check-floorplan-16: $(CHECK_DEF) $(CHECK_START_DEF) $(R16_CHECK_FILES) signoff/checks/floorplan_shared.tcl
+	$(call layout_check,floorplan_16,CHECK_DEF=$(CHECK_DEF) CHECK_START_DEF=$(CHECK_START_DEF))
+
+check-utilization-16: $(CHECK_DEF) $(CHECK_START_DEF) $(R16_CHECK_FILES)
+	$(call layout_check,utilization_16,CHECK_DEF=$(CHECK_DEF) CHECK_START_DEF=$(CHECK_START_DEF))
+
+check-aspect-16: $(CHECK_DEF) $(R16_CHECK_FILES)
+	$(call layout_check,aspect_16,CHECK_DEF=$(CHECK_DEF))
+
 # Constraints, memories and supplies of a placed database. The stage is
 # the one after the chains are stitched, because the equivalence check
 # refuses a netlist with open scan inputs.

@@ -1,0 +1,233 @@
+# Last repairs on the routed database of release 1.6, and the hold cells
+# that the routes no longer need taken out again
+
+source short/settings.tcl
+load_stage 11_finish 1 both
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set reports $flow_dir/reports
+set block [ord::get_db_block]
+file delete $reports/12_route_drc.rpt
+
+proc extracted_timing {} {
+  global extraction_rules flow_dir
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $flow_dir/12_eco.spef
+  read_spef -corner slow $flow_dir/12_eco.spef
+  read_spef -corner fast $flow_dir/12_eco.spef
+}
+extracted_timing
+puts [format "Before: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Hold cells that the routes do not need
+# Hold repair at global routing works on estimated wires, and the routed
+# layout no longer needs some of its cells: at the memory inputs, whose
+# long clock wires read late on the estimate, most of them. A cell goes
+# where the worst hold slack through it, in both modes and at both
+# corners, less its own delay there, stays at least hold_recovery_margin.
+# Of a chain of such cells one goes, since the others' slack falls with it.
+# Cells on paths from the input ports stay: they set the hold time that
+# the hub sees at each input.
+proc hold_slack {pin scene} {
+  with_output_to_variable text { report_checks -through [get_pins $pin] -path_delay min -scenes $scene }
+  if {[regexp {Startpoint: \S+ \(input port} $text]} {
+    return -1e9
+  }
+  if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+    return 1e9
+  }
+  return $slack
+}
+# Early delay of a cell at a corner, the larger of rise and fall
+proc early_delay {name scene} {
+  set times {}
+  foreach pin {A Y} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 [get_pins $name/$pin] }
+    if {![regexp {r ([-0-9.]+):[-0-9.]+ f ([-0-9.]+):} $text -> rise fall]} {
+      return 1e9
+    }
+    lappend times $rise $fall
+  }
+  lassign $times rise_in fall_in rise_out fall_out
+  return [expr {max($rise_out - $rise_in, $fall_out - $fall_in)}]
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^hold\d+$} $name] || [$inst isDoNotTouch]} continue
+  lappend candidates $name
+}
+set spare [dict create]
+foreach name $candidates {
+  foreach scene {slow fast} {
+    dict set spare $name $scene [expr {[hold_slack $name/Y $scene] - [early_delay $name $scene]}]
+  }
+}
+read_sdc $shift_sdc
+foreach name $candidates {
+  foreach scene {slow fast} {
+    dict set spare $name $scene [expr {min([dict get $spare $name $scene], \
+      [hold_slack $name/Y $scene] - [early_delay $name $scene])}]
+  }
+}
+read_sdc $func_sdc
+set ranked {}
+dict for {name left} $spare {
+  lappend ranked $name [expr {min([dict get $left slow], [dict get $left fast])}]
+}
+set chosen {}
+set taken [dict create]
+foreach {name left} [lsort -real -decreasing -stride 2 -index 1 $ranked] {
+  if {$left < $hold_recovery_margin} break
+  set inst [$block findInst $name]
+  set neighbours {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      lappend neighbours [[$other getInst] getName]
+    }
+  }
+  set near 0
+  foreach other $neighbours {
+    if {[dict exists $taken $other]} {
+      set near 1
+    }
+  }
+  if {$near} continue
+  dict set taken $name 1
+  lappend chosen $name
+}
+puts "Hold recovery: [llength $chosen] of [llength $candidates] hold cells are not needed"
+
+# Routes anew every net whose pins changed or moved, and fills again
+proc route_touched {touched} {
+  global block reports bottom_layer top_layer fill_cells
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $touched] nets routed anew"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/12_route_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+  filler_placement $fill_cells
+  check_placement
+}
+
+set changed 0
+if {[llength $chosen]} {
+  remove_fillers
+  global_route -start_incremental
+  set touched [dict create]
+  foreach name $chosen {
+    set net [[[$block findInst $name] findITerm A] getNet]
+    dict set touched [$net getName] 1
+  }
+  remove_buffers {*}$chosen
+  route_touched $touched
+  extracted_timing
+  set changed 1
+}
+
+# Repairs where the routed database misses, judged on extracted wires,
+# and the nets that they change routed again
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "After the hold cells: setup %.1f ps, hold %.1f ps" $setup $hold]
+if {$setup < 0 || $hold < $hold_target} {
+  remove_fillers
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  repair_timing -setup
+  repair_hold
+  read_sdc $shift_sdc
+  repair_hold
+  read_sdc $func_sdc
+  detailed_placement
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  route_touched $touched
+  set changed 1
+}
+
+# The stage is written under a name of its own and judged on its
+# extracted wires, since the extraction drops the router's patches. A
+# miss stops the stage with no 12_eco database, so that make stops.
+save_stage 12_eco_unchecked
+if {$changed} {
+  extracted_timing
+}
+
+# Worst slack of the clocks' path groups. The asynchronous group is left
+# out: in shift mode it holds the core reset's recovery at the synchronizer
+# from a 4 ns input budget, which the repairs do not act on and sign-off
+# judges by itself.
+proc clock_slack {delay scene} {
+  with_output_to_variable text {
+    report_checks -path_delay $delay -scenes $scene -group_path_count 1 -format end -digits 3
+  }
+  set worst ""
+  set group ""
+  foreach line [split $text \n] {
+    if {[regexp {^(max|min)_delay/\S+ group (.+)$} $line -> kind group]} continue
+    if {$group ne "asynchronous" && [regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "no $delay paths reported at $scene"
+  }
+  return $worst
+}
+set slacks {}
+foreach mode {func shift} {
+  read_sdc [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
+  foreach scene {slow fast} {
+    lappend slacks $mode $scene [clock_slack max $scene] [clock_slack min $scene]
+  }
+}
+read_sdc $func_sdc
+set missed {}
+foreach {mode scene setup hold} $slacks {
+  puts [format "ECO result %-5s %-4s setup %7.1f ps, hold %7.1f ps" $mode $scene $setup $hold]
+  if {$setup < 0} {
+    lappend missed "setup $mode $scene"
+  }
+  if {$scene eq "fast" && $hold < $hold_target || $hold < 0} {
+    lappend missed "hold $mode $scene"
+  }
+}
+set violations 0
+if {[file exists $reports/12_route_drc.rpt]} {
+  set handle [open $reports/12_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+if {[llength $missed] || $violations} {
+  error "ECO stage not met: [join [concat $missed [list "$violations router violations"]] {, }]"
+}
+foreach suffix {odb def v} {
+  file rename -force $flow_dir/12_eco_unchecked.$suffix $flow_dir/12_eco.$suffix
+}
+
+source flow/report.tcl
+report_stage 12_eco

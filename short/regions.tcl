@@ -1,0 +1,34 @@
+# Unit regions of release 1.6, in um on its core (x 1.08 to 87.696, y 1.08
+# to 122.31)
+#
+# First sizing from release 1.2's placed cells by unit, at the fills that
+# release 1.3 placed them at: strip 339 um2, tone path 2,218 um2 at 71%,
+# each slice about 642 um2 at 70%, north 591 um2 at 70%. The strip runs
+# west of the delay column's keep-out (x 8.26), the tone path east of it
+# (x 20.62). The north region takes a band along the north edge over the
+# slices and a foot down between the tone path and the slices, east of the
+# history memory's keep-out (x 42.07).
+
+set region_boxes {
+  strip   {{1.08 1.08 8.26 122.31}}
+  tone    {{20.62 1.08 54.90 80.00} {20.62 80.00 42.07 99.55}}
+  slice_0 {{54.90 1.08 87.696 29.06}}
+  slice_1 {{54.90 29.06 87.696 57.04}}
+  slice_2 {{54.90 57.04 87.696 85.02}}
+  slice_3 {{54.90 85.02 87.696 113.00}}
+  north   {{42.07 113.00 87.696 122.31} {42.07 80.00 54.90 113.00}}
+}
+
+# Units in each region
+set region_units {
+  strip   {input delay_0 delay_1 delay_2 delay_3}
+  tone    {tone_sum tone_filter pll interp}
+  slice_0 {slice_0}
+  slice_1 {slice_1}
+  slice_2 {slice_2}
+  slice_3 {slice_3}
+  north   {history ring control}
+}
+
+# Share of a unit's cells that must lie in its region
+set region_share 0.90
