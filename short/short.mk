@@ -168,8 +168,15 @@ $(SHORT_UNITS_PNG): $(SHORT_FINAL) short/unit_map.tcl short/picture_units.py rel
 	klayout -zz -r short/picture_units.py -rd unit_map=$(SHORT_FLOW_DIR)/reports/unit_map_16.txt \
 	  -rd png=$@ >> $(SHORT_FLOW_DIR)/logs/unit_map_16.log 2>&1
 
+# Release 1.5's final DEF without its memories, for the frozen check of
+# the ports and the pin order: with them it can't be read on 1.6's LEFs
+SHORT_START_DEF := $(SHORT_DIR)/start.def
+
+$(SHORT_START_DEF): $(METAL_FLOW_DIR)/final.def short/start_def.py
+	python3 short/start_def.py $< $@ fakeregfile_128x64 fakeram_256x64
+
 # Everything that release 1.6's sign-off reads
-short: short-synth short-gds short-views
+short: short-synth short-gds short-views $(SHORT_START_DEF)
 
 # Release 1.0's own checks on 1.6's layout and views, with 1.6's floorplan,
 # utilization and aspect in place of 1.0's, the unit regions and the skew
@@ -192,3 +199,5 @@ short-model: $(SHORT_SRC)/done
 	python3 -m pytest -q $(SHORT_SRC)/model/
 
 endif
+
+include short/bench.mk
