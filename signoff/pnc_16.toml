@@ -40,9 +40,10 @@ to_ns = "steady_end_ns"
 
 # A new outline: the hub places its copies anew from 1.6's LEF, so pins
 # and outline move, but the ports and the order of the pins along each
-# edge stay release 1.5's
+# edge stay release 1.5's. The start is 1.5's final DEF without its
+# memories (short/start_def.py), which 1.6's LEFs don't hold.
 [frozen]
-start = "build/metal/flow/final.def"
+start = "build/short/start.def"
 keep = ["ports", "pin_order"]
 reason = "the hub's wiring to the block keeps release 1.5's ports and their order along each edge; the outline and pin places are new"
 

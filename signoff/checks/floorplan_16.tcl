@@ -256,7 +256,7 @@ set gap [expr {[$core yMax] - [$box yMax]}]
 if {$gap < 0 || ![within_pitch $gap $track_y_pitch]} {
   fault [format "$name stands %.3f um below the core's north edge, not within a track pitch" [microns $block $gap]]
 }
-set column_east [tcl::mathfunc::max {*}[lmap inst $delay_memories { [$inst getBBox] xMax }]]
+set column_east [tcl::mathfunc::max {*}[lmap inst [dict values $delay_memories] { [$inst getBBox] xMax }]]
 set west_wanted [expr {$column_east + 2 * round($macro_halo_x * $dbu)}]
 if {![within_pitch [expr {[$box xMin] - $west_wanted}] $track_x_pitch]} {
   fault [format "$name starts at x = %.3f um, not at the column's keep-out (%.3f)" \
