@@ -19,6 +19,84 @@ proc extracted_timing {} {
 extracted_timing
 puts [format "Before: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# Skew trim on the extracted wires
+# The leaves were balanced on the global routes, and the extraction
+# spreads the registers by about 2 ps more (16.1 ps against 14.0 on 1.6's
+# second layout). The leaf buffer of the latest registers takes its SLVT
+# twin and that of the earliest its LVT twin: same footprint and pins, so
+# no wire moves and the extraction stays true. A swap is kept when it
+# lowers the skew of clk's registers, as the own check measures it, and
+# the trim stops at skew_trim_target, a ps under the bound for the wires
+# that the later repairs move, or when no leaf at either end can swap.
+set skew_trim_target 14.0
+proc leaf_registers {} {
+  set result [dict create]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    foreach iterm [[$clock getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend result [[$iterm getInst] getName] "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $result
+}
+proc register_spread {groups} {
+  set low ""
+  set high ""
+  dict for {leaf pins} $groups {
+    foreach pin $pins {
+      set time [get_property [get_pins $pin] arrival_max_rise]
+      if {$low eq "" || $time < [lindex $low 0]} {
+        set low [list $time $leaf]
+      }
+      if {$high eq "" || $time > [lindex $high 0]} {
+        set high [list $time $leaf]
+      }
+    }
+  }
+  return [list $low $high]
+}
+set clock_groups [dict create]
+dict for {leaf pins} [leaf_registers] {
+  if {[lsort -unique [lmap clock [get_property [get_pins [lindex $pins 0]] clocks] { get_name $clock }]] eq "clk"} {
+    dict set clock_groups $leaf $pins
+  }
+}
+lassign [register_spread $clock_groups] low high
+set skew [expr {[lindex $high 0] - [lindex $low 0]}]
+puts [format "Skew trim: registers %.1f to %.1f ps, skew %.1f ps" [lindex $low 0] [lindex $high 0] $skew]
+set tried [dict create]
+while {$skew > $skew_trim_target} {
+  set swap ""
+  foreach {end from to} [list $high _L _SL $low _SL _L] {
+    set leaf [lindex $end 1]
+    set master [[[$block findInst $leaf] getMaster] getName]
+    set twin [string map [list $from $to] $master]
+    if {![string match *$from $master] || [dict exists $tried $leaf] || [[ord::get_db] findMaster $twin] eq "NULL"} continue
+    set swap [list $leaf $master $twin]
+    break
+  }
+  if {$swap eq ""} break
+  lassign $swap leaf master twin
+  dict set tried $leaf 1
+  [$block findInst $leaf] swapMaster [[ord::get_db] findMaster $twin]
+  lassign [register_spread $clock_groups] new_low new_high
+  set new_skew [expr {[lindex $new_high 0] - [lindex $new_low 0]}]
+  if {$new_skew < $skew} {
+    puts [format "Skew trim: %s to %s, skew %.1f ps" $leaf $twin $new_skew]
+    lassign [list $new_low $new_high $new_skew] low high skew
+  } else {
+    [$block findInst $leaf] swapMaster [[ord::get_db] findMaster $master]
+    puts [format "Skew trim: %s kept as %s (%.1f ps with its twin)" $leaf $master $new_skew]
+  }
+}
+puts [format "Skew trim: skew %.1f ps, setup %.1f ps, hold %.1f ps" $skew [sta::worst_slack -max] \
+  [sta::worst_slack -min]]
+
 # Hold cells that the routes do not need
 # Hold repair at global routing works on estimated wires, and the routed
 # layout no longer needs some of its cells: at the memory inputs, whose

@@ -27,9 +27,12 @@ read_sdc $func_sdc
 # The tree's leaf sizes with the ones between them, for steps of a few ps
 set balance_leaf_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set balance_offsets {-2 -1 1 2}
+# One size either way: two sizes of a gate at once came out nearly twice
+# as far as tried on 1.6's second layout (6 ps early for 3 ps)
+set balance_offsets {-1 1}
 set route_rounds 4
 set pad_rounds 2
+set balance_window 5.0
 set change_weight 0.3
 set size_weight 0.1
 
@@ -231,6 +234,13 @@ proc input_slew {arrivals names} {
 proc try_sizes {base} {
   set kept [tree_masters]
   set tried [dict create driver {} own {} sibling {}]
+  # Every driver is tried at once, which also changes the load on the
+  # branch nets above them, so each try's shift at the driver's own input
+  # is taken off: alone, a driver's change barely moves its branch.
+  set inputs_before [dict create]
+  foreach driver $::drivers {
+    dict set inputs_before [$driver getName] [get_property [get_pins [driver_input $driver]] arrival_max_rise]
+  }
   foreach offset $::balance_offsets {
     set moved {}
     foreach driver $::drivers {
@@ -243,13 +253,15 @@ proc try_sizes {base} {
     estimate_parasitics -global_routing
     set arrivals [leaf_arrivals]
     foreach {name master} $moved {
+      set input_shift [expr {[get_property [get_pins [driver_input [$::block findInst $name]]] arrival_max_rise] \
+        - [dict get $inputs_before $name]}]
       foreach parent [dict get $::driver_parents $name] {
         set names [dict get $::parent_leaves $parent]
         set slew [input_slew $arrivals $names]
         foreach leaf $names {
           lassign [dict get $arrivals $leaf] mean low high input register
-          dict set tried driver $leaf $offset [list $master [expr {$mean - [lindex [dict get $base $leaf] 0]}] \
-            $slew $register]
+          dict set tried driver $leaf $offset [list $master \
+            [expr {$mean - [lindex [dict get $base $leaf] 0] - $input_shift}] $slew $register]
         }
       }
     }
@@ -542,6 +554,12 @@ proc driver_choice {driver aim base tried moves} {
     if {$step != 0 && ![dict exists $tried driver $first $step]} continue
     foreach move [concat {{none 0.0}} $moves] {
       lassign $move what shift
+
+      # A delay cell drives the gate's input, so a new size of the gate
+      # behind it does not add to the cell's own shift as tried: on 1.6's
+      # second layout a delay cell with the gate two sizes up came out
+      # 14 ps late
+      if {$step != 0 && $what ni {none remove}} continue
       set cost [expr {$step != 0 ? $::change_weight + $::size_weight * $step : 0.0}]
       if {$what ne "none"} {
         set cost [expr {$cost + ($what eq "remove" ? $::change_weight : $::pad_penalty)}]
@@ -609,8 +627,11 @@ proc moves_of {driver pad_moves} {
 # Each round tries the sizes on the present routes, chooses, and routes
 # the touched nets anew, and the next one starts from what the new routes
 # give. Delay cells go in or out in the first pad_rounds rounds only. A
-# later round that ends with no less skew than the best one since, or with
-# setup below the floor, gives way to that best one.
+# round that ends with no less skew than the best one since, or with setup
+# below the floor, gives way to that best one: its sizes are set back, the
+# delay cells that it added come out and those that it took out go back.
+# On 1.6's first two layouts a round that was kept whatever it gave took
+# the skew on the routes from 13.4 to 16.6 ps and from 14.0 to 18.9 ps.
 set pad_index 0
 set pad_log [dict create]
 set pads_added 0
@@ -676,9 +697,35 @@ for {set round 1} {$round <= $route_rounds} {incr round} {
   puts [format "Round %d: aim %.1f ps, every leaf within %.1f ps on its own, the groups within %.1f ps" \
     $round $aim $reach $reached]
 
+  # Only the groups whose registers reach beyond the window about the aim
+  # change. Each change is legalized and its nets are routed anew, which
+  # moves the neighbours' wires by more than most of the steps are worth.
+  set touched 0
+  foreach driver $drivers {
+    set low ""
+    set high ""
+    foreach parent [dict get $driver_parents [$driver getName]] {
+      foreach name [dict get $parent_leaves $parent] {
+        lassign [dict get $base $name] leaf_mean leaf_low leaf_high
+        set low [expr {$low eq "" ? $leaf_low : min($low, $leaf_low)}]
+        set high [expr {$high eq "" ? $leaf_high : max($high, $leaf_high)}]
+      }
+    }
+    if {$low >= $aim - $balance_window && $high <= $aim + $balance_window} {
+      dict set choices [$driver getName] [list 0.0 0.0 0 none [dict create]]
+    } else {
+      incr touched
+    }
+  }
+  puts [format "Round %d: %d of %d groups reach beyond %.1f ps of the aim" $round $touched [llength $drivers] \
+    $balance_window]
+
   global_route -start_incremental
   unset_dont_use $pad_cells
   set resized 0
+  set round_added {}
+  set round_removed {}
+  set round_drivers [dict create]
   foreach driver $drivers {
     lassign [dict get $choices [$driver getName]] cost worst step what picks
     if {$step != 0} {
@@ -695,11 +742,13 @@ for {set round 1} {$round <= $route_rounds} {incr round} {
     }
     if {$what eq "remove"} {
       set pad [pad_at $driver]
-      dict lappend pad_log [$driver getName] [list removed [[$pad getMaster] getName]]
+      lappend round_removed [list [$driver getName] [[$pad getMaster] getName] [$pad getName]]
       remove_buffers [$pad getName]
       incr pads_removed
     } elseif {$what ne "none"} {
-      dict lappend pad_log [$driver getName] [list added [get_name [add_pad $driver $what]]]
+      set pad [get_name [add_pad $driver $what]]
+      lappend round_added $pad
+      dict set round_drivers $pad [$driver getName]
       incr pads_added
     }
   }
@@ -709,15 +758,58 @@ for {set round 1} {$round <= $route_rounds} {incr round} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   set skew [report_leaves "Round $round: $resized cells resized"]
+  if {[info exists ::env(BALANCE_TRACE)]} {
+    set after [leaf_arrivals]
+    set moved {}
+    dict for {name values} $after {
+      lappend moved [list [expr {[lindex $values 2] - [lindex [dict get $base $name] 2]}] $name \
+        [dict get $leaves $name] [lrange [dict get $choices [dict get $leaves $name]] 2 3]]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 $moved] 0 7] {
+      puts [format "Trace: latest register of %s moved %+.1f ps (driver %s, step and delay cell %s)" \
+        [lindex $entry 1] [lindex $entry 0] [lindex $entry 2] [lindex $entry 3]]
+    }
+    set early {}
+    dict for {name values} $after {
+      lappend early [list [lindex $values 1] $name [expr {[lindex $values 1] - [lindex [dict get $base $name] 1]}] \
+        [dict get $leaves $name] [lrange [dict get $choices [dict get $leaves $name]] 2 3]]
+    }
+    foreach entry [lrange [lsort -real -increasing -index 0 $early] 0 5] {
+      puts [format "Trace: earliest register %.1f ps of %s moved %+.1f ps (driver %s, step and delay cell %s)" \
+        {*}$entry]
+    }
+  }
   read_sdc $func_sdc
   set setup [worst_slack max slow]
   puts [format "Round %d: setup at SS %.1f ps, hold at FF %.1f ps" $round $setup [worst_slack min fast]]
   set better [expr {$skew < $best_skew && $setup >= $setup_floor}]
-  if {$round <= $pad_rounds || $better} {
+  if {$better} {
     set best_skew $skew
     set best_masters [tree_masters]
+    foreach entry $round_removed {
+      dict lappend pad_log [lindex $entry 0] [list removed [lindex $entry 1]]
+    }
+    foreach pad $round_added {
+      dict lappend pad_log [dict get $round_drivers $pad] [list added $pad]
+    }
   } else {
     global_route -start_incremental
+    if {[llength $round_added]} {
+      remove_buffers {*}$round_added
+      incr pads_added -[llength $round_added]
+    }
+    unset_dont_use $pad_cells
+    foreach entry $round_removed {
+      lassign $entry name master old
+      set new [get_name [add_pad [$block findInst $name] $master]]
+      incr pads_removed -1
+      if {[dict exists $pad_log $name]} {
+        dict set pad_log $name [lmap action [dict get $pad_log $name] {
+          expr {$action eq [list added $old] ? [list added $new] : $action}
+        }]
+      }
+    }
+    set_dont_use $pad_cells
     set_masters $best_masters
     detailed_placement
     check_placement
@@ -790,6 +882,9 @@ for {set pass 0} {$pass < 5 && [worst_slack max slow] < $setup_floor} {incr pass
     foreach action [lreverse [dict get $pad_log $name]] {
       lassign $action kind what
       if {$kind eq "added"} {
+        if {[$block findInst $what] eq "NULL"} {
+          error "delay cell $what of $name is gone"
+        }
         remove_buffers $what
       } else {
         add_pad [$block findInst $name] $what

@@ -6,17 +6,23 @@
 # each slice about 642 um2 at 70%, north 591 um2 at 70%. The strip runs
 # west of the delay column's keep-out (x 8.26), the tone path east of it
 # (x 20.62). The north region takes a band along the north edge over the
-# slices and a foot down between the tone path and the slices, east of the
-# history memory's keep-out (x 42.07).
+# slices and a foot down between the tone path and the slices, from the
+# history memory's keep-out (x 41.34) and, under the memory, from x 39.0:
+# on 1.6's first layout (run r43) the history recorder's cells gathered on
+# both sides of the foot's first west edge at x 42.07, and 10.1% of them
+# lay outside it. Eight rows along the south edge under the tone path
+# stay outside every region, for the cells of no unit, which the placer
+# keeps out of the regions; the sliver beside the history memory's
+# keep-out had held them on that layout.
 
 set region_boxes {
   strip   {{1.08 1.08 8.26 122.31}}
-  tone    {{20.62 1.08 54.90 80.00} {20.62 80.00 42.07 99.55}}
+  tone    {{20.62 3.24 54.90 80.00} {20.62 80.00 39.00 99.55}}
   slice_0 {{54.90 1.08 87.696 29.06}}
   slice_1 {{54.90 29.06 87.696 57.04}}
   slice_2 {{54.90 57.04 87.696 85.02}}
   slice_3 {{54.90 85.02 87.696 113.00}}
-  north   {{42.07 113.00 87.696 122.31} {42.07 80.00 54.90 113.00}}
+  north   {{41.34 113.00 87.696 122.31} {41.34 99.55 54.90 113.00} {39.00 80.00 54.90 99.55}}
 }
 
 # Units in each region
