@@ -23,7 +23,7 @@ TIMED = /usr/bin/time -f "%e s wall, %M kB" -a -o
   global_route detail_route finish eco final gds picture clean FORCE
 .DELETE_ON_ERROR:
 
-all: gds eco-gds r12-gds r13-gds speed-gds metal-gds
+all: gds eco-gds r12-gds r13-gds speed-gds metal-gds short-gds
 
 include tools/tools.mk
 include tools/units.mk
@@ -151,32 +151,48 @@ $(FLOW_DIR)/reports/clock_trees.txt: $(FLOW_DIR)/13_final.odb flow/clock_report.
 
 FORCE:
 
-# Sign-off of the six releases, 1.0, its ECO release 1.1, the new layout
-# release 1.2, the smaller outline release 1.3, the speed grade release 1.4
-# and its metal-only change release 1.5: every result from the committed
-# files, then for each
-# level the sign-off command and the project's own checks. A level is the
-# release's configuration name and its own-check target. Each runs even if
+# Sign-off of the seven releases: 1.0, its ECO release 1.1, the new layout
+# release 1.2, the smaller outline release 1.3, the speed grade release
+# 1.4, its metal-only change release 1.5 and the short-reach derivative
+# release 1.6. Every result is built from the committed files, one release
+# after the other in the order of their dependencies, and each release's
+# sign-off starts in the background as soon as its files are built, with
+# the project's own checks after it. A level is the release's configuration
+# name, its build target and its own-check target. Each level runs even if
 # one before it fails, and the verdicts come last, one line a level: PASS,
-# OPEN with its rows in signoff/pending, or FAIL.
-SIGNOFF_LEVELS := pnc:checks pnc_eco:eco-checks pnc_12:r12-checks pnc_13:r13-checks pnc_14:speed-checks \
-  pnc_15:metal-checks
+# OPEN with its rows in signoff/pending, or FAIL. A sign-off takes
+# SIGNOFF_CORES cores, so that the levels' runs share the machine beside
+# the build.
+SIGNOFF_LEVELS := pnc:base:checks pnc_eco:eco:eco-checks pnc_12:r12:r12-checks pnc_13:r13:r13-checks \
+  pnc_14:speed:speed-checks pnc_15:metal:metal-checks pnc_16:short:short-checks
 SIGNOFF_NAMES := $(foreach level,$(SIGNOFF_LEVELS),$(firstword $(subst :, ,$(level))))
 SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_CORES ?= 2
 
-.PHONY: signoff
-signoff: gds views eco r12 r13 speed metal
+.PHONY: signoff base
+base: gds views
+
+signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@for level in $(SIGNOFF_LEVELS); do \
-	  name=$${level%%:*}; \
-	  rm -f $(SIGNOFF_DIR)/$$name.out $(SIGNOFF_DIR)/$$name.checks; \
-	  signoff run signoff/$$name.toml --out $(SIGNOFF_DIR)/$$name 2>&1 | tee $(SIGNOFF_DIR)/$$name.out; \
-	  $(MAKE) --no-print-directory $${level#*:} CHECK_RESULTS=$(SIGNOFF_DIR)/$$name.checks || true; \
+	  name=$${level%%:*}; rest=$${level#*:}; build=$${rest%%:*}; checks=$${rest#*:}; \
+	  rm -f $(SIGNOFF_DIR)/$$name.out $(SIGNOFF_DIR)/$$name.checks $(SIGNOFF_DIR)/$$name.checks.log; \
+	  echo "== $$name: building ($$build) at $$(date +%T)"; \
+	  $(MAKE) --no-print-directory $$build > $(SIGNOFF_DIR)/$$name.build.log 2>&1 || echo "== $$name: build failed"; \
+	  echo "== $$name: sign-off started at $$(date +%T)"; \
+	  { signoff run signoff/$$name.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$$name \
+	      > $(SIGNOFF_DIR)/$$name.out 2>&1; \
+	    $(MAKE) --no-print-directory $$checks CHECK_RESULTS=$(SIGNOFF_DIR)/$$name.checks \
+	      > $(SIGNOFF_DIR)/$$name.checks.log 2>&1; \
+	    echo "== $$name: sign-off and own checks ended at $$(date +%T)"; } & \
+	done; \
+	wait
+	@for name in $(SIGNOFF_NAMES); do \
+	  echo "== $$name"; cat $(SIGNOFF_DIR)/$$name.out; tail -n 40 $(SIGNOFF_DIR)/$$name.checks.log; \
 	done
 	@status=0; \
 	$(VERDICT) --levels $(SIGNOFF_NAMES) || status=1; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  name=$${level%%:*}; \
+	for name in $(SIGNOFF_NAMES); do \
 	  $(VERDICT) --level $$name --signoff $(SIGNOFF_DIR)/$$name.out --results $(SIGNOFF_DIR)/$$name.checks \
 	    --brief || status=1; \
 	done; \
