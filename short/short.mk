@@ -154,13 +154,11 @@ $(SHORT_FLOW_DIR)/reports/unit_areas_%.txt: $(SHORT_FLOW_DIR)/%.odb short/unit_a
 	FLOW_DIR=$(SHORT_FLOW_DIR) AREA_DEF=$(SHORT_FLOW_DIR)/$*.def AREA_OUT=$@ \
 	  $(LAYOUT_RUN) short/unit_areas.tcl > $(SHORT_FLOW_DIR)/logs/unit_areas_$*.log 2>&1
 
-# Pictures: the cells and memories and the power grid as for release 1.0,
-# and the cells coloured by unit with the regions drawn and the spares
-# marked
+# Picture: the cells coloured by unit with the regions drawn and the
+# spares marked. Release 1.0's pictures read 1.0's memories.
 SHORT_UNITS_PNG := $(SHORT_FLOW_DIR)/$(DESIGN)_units_16.png
 
 short-picture: short-final $(SHORT_UNITS_PNG)
-	$(MAKE) --no-print-directory picture $(SHORT_LEVEL)
 
 $(SHORT_UNITS_PNG): $(SHORT_FINAL) short/unit_map.tcl short/picture_units.py relayout/units.tcl short/regions.tcl
 	PICTURE_DEF=$(SHORT_FLOW_DIR)/final.def UNIT_MAP=$(SHORT_FLOW_DIR)/reports/unit_map_16.txt \
@@ -201,3 +199,7 @@ short-model: $(SHORT_SRC)/done
 endif
 
 include short/bench.mk
+
+ifeq ($(ECO_SUBMAKE),)
+include short/ci.mk
+endif

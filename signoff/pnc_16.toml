@@ -88,3 +88,16 @@ from = ["u_ctrl.u_sync_reset.stage[2]", "u_ring.link_hold", "u_ring.u_sync_core_
 modes = ["func"]
 reason = "each domain's reset sent to the other side, where it clears a local reset synchronizer that closes that side's channel ends"
 
+
+# Hand-off views of release 1.6
+[[rebuilt]]
+committed = "handoff/1.6/pnc.lef"
+built = "build/short/views/pnc.lef"
+
+[[rebuilt]]
+committed = "handoff/1.6/pnc_*.lib"
+built = "build/short/views/pnc_*.lib"
+
+[[rebuilt]]
+committed = "handoff/1.6/pnc_*.sdc"
+built = "build/short/views/pnc_*.sdc"
