@@ -98,6 +98,26 @@ pnc_15,setup_slack_ns,0.026334
 pnc_15,synth_cells,35629
 pnc_15,timed_endpoints,25526
 pnc_15,wire_length_um,210601
+pnc_16,bench_cycles,3507
+pnc_16,bench_loop_delay,6
+pnc_16,bench_steady_end_ns,3117.2
+pnc_16,bench_steady_start_ns,479
+pnc_16,bench_symbols_per_cycle,16
+pnc_16,bench_workload_steps,2969
+pnc_16,cell_area_um2,5837.31
+pnc_16,core_area_um2,10500.5
+pnc_16,die_area_um2,10954.1
+pnc_16,excepted_endpoints,1465
+pnc_16,exceptions,14
+pnc_16,hold_slack_ns,0.008593
+pnc_16,logic_power_mw,22.9784
+pnc_16,max_delays_ns,15.8889
+pnc_16,period_ns,0.888889
+pnc_16,power_mw,70.2212
+pnc_16,setup_slack_ns,0.040731
+pnc_16,synth_cells,35282
+pnc_16,timed_endpoints,25422
+pnc_16,wire_length_um,192604
 pnc_eco,bench_cycles,3507
 pnc_eco,bench_loop_delay,6
 pnc_eco,bench_steady_end_ns,3117.2
