@@ -855,8 +855,7 @@ locked limits of ``pnc_16``, the released specification and interface
 description, and the kit's abstracts and Liberty of the old and new
 memories, by a reader who had no part in it and who worked by reading
 alone. It found one serious fault and three minor ones. The plan was
-changed, and each case is covered below. Run numbers marked r4x stand for
-the runs that record them.
+changed, and each case is covered below.
 
 .. list-table::
    :header-rows: 1
@@ -879,10 +878,12 @@ the runs that record them.
        estimate, or the setup before the balance where that is lower
        (``setup_allowed`` in ``short/leaf_balance.tcl``). The run record
        gives the estimate beside the extraction.
-     - run r4x: the balance stage's report of its floor (20 ps) and of
-       setup at SS after the balance, beside the extracted figure of the
-       same layout; the locked setup goals of ``pnc_16`` at SS in
-       ``func`` and ``shift`` in sign-off run r4x
+     - runs r44 and r45: the balance stage's setup at SS before and
+       after it on the estimate (+30.9 ps both in r45, above the 20 ps
+       floor), beside the extraction of the routed layout (+34.9 ps before
+       the ECO stage's repairs); the locked setup goals of ``pnc_16`` at
+       SS in sign-off run r45, +40.7 ps in ``func`` and +5,145 ps in
+       ``shift``
    * - V2
      - The outline was to be sized at the derivative's RTL freeze from
        its own netlist at 65%, under a die ceiling of 11,000 um2 with
@@ -893,10 +894,11 @@ the runs that record them.
      - The core is fixed now as numbers, 1,604 sites by 449 rows
        (86.616 x 121.23 um, die 88.776 x 123.39 um, 10,954 um2), and the
        starting utilization of 1.6's netlist is reported against it.
-     - the ``die_area_um2`` goal of ``pnc_16`` in sign-off run r4x; the
-       floorplan check of 1.6 (``signoff/checks/floorplan_16.tcl``),
-       which holds the site and row counts and the die against the plan's
-       numbers, in run r4x
+     - the ``die_area_um2`` goal of ``pnc_16`` in sign-off run r45
+       (10,954 um2); the floorplan check of 1.6
+       (``signoff/checks/floorplan_16.tcl``), which holds the site and row
+       counts and the die against the plan's numbers, in run r45 (1,604
+       sites by 449 rows, starting utilization 64.11%)
    * - V3
      - The plan gave the delay memory's pin spacing as 0.12 um (0.16 um
        on the 128x64). The abstracts put the pins 0.096 um apart, every
@@ -910,9 +912,10 @@ the runs that record them.
        layout, and the fallback is named in advance: the keep-out west of
        the column widened from 2.0 to 3.0 um, then the M5 closure from
        0.1 to 0.3 um (design specification, Release 1.6, Pin access).
-     - run r4x: the trial's pin access (memory pins without a wire) and
-       the router's faults at the column (``make short-pin-trial``);
-       sign-off's routing and DRC on the full layout in run r4x
+     - run r42: the trial's pin access (0 of 206 memory pins without a
+       wire) and the router's faults at the column (0, ``make
+       short-pin-trial``); sign-off's routing and DRC on the full layout
+       in run r45
    * - V4
      - The plan listed only a wrap at 256 among 1.5's test differences
        and called ring responses unchanged. After 166 records hp reads
@@ -926,8 +929,8 @@ the runs that record them.
        memories). Each 1.5 case that differs is listed by name with its
        fields.
      - ``make short-compat``: 1.5's cases on 1.6's RTL against 1.6's
-       model, with the list of differing cases and their fields (run
-       r4x)
+       model, with the list of differing cases and their fields, 13 of 13
+       runs pass (run r45)
 
 The reader also checked the memories' areas, the column against the core
 height (the 2.31 um gaps), the port pin spacing, the delay line at D = 63

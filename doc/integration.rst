@@ -670,3 +670,191 @@ spliced DEF without the layers' resistance and capacitance that every
 stage of 1.4 sets; the views' extraction then guessed them from the
 layers' sizes. The step now sets them, and the DEF, GDS and netlist keep
 their sums (run r39).
+
+Release 1.6
+===========
+
+Release 1.6 is the short-reach derivative of release 1.5. It keeps 1.5's
+function at 1.125 GHz with a 64-word delay line and a 128-word history,
+on smaller memories (``fakeregfile_64x64`` and ``fakeram7_128x64``) and in
+a smaller outline. It is a new placement for the hub and not a drop-in for any
+earlier release. The hub places its eight copies anew from 1.6's LEF,
+joins its grid to the new power pins, balances its clock tree for the new
+insertion and times every interface with 1.6's views. The views are built
+by ``make short-views`` into ``build/short/views/``, the GDS by ``make
+short-gds`` into ``build/short/flow/final.gds``, and the text views are
+kept in ``handoff/1.6/``. In the GDS each memory is an empty cell of its
+name, as before, for the hub to fill with the real memory's layout. The
+figures below are those of run r45.
+
+What does not change:
+
+- Ports, port names and the order of the pins along each edge.
+  Sign-off's frozen check holds the ports and pin order against release
+  1.5's final layout.
+- The reset and clock scheme, the ring clock at 200 MHz, and the scan
+  ports and modes (shift at 100 MHz).
+- The two orientations R0 and MX, the 21.6 um pitch of the M9 power pins,
+  and the block's share of the hub's static drop, at most 1.05%.
+- The hold margin kept for the hub at the block's ports, at least 6 ps at
+  FF. In r45 it is +8.6 ps, at ``ring_in_data[34]``.
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6 (r45)
+   * - Die
+     - 98.712 x 137.43 um, 13,566 um2
+     - 88.776 x 123.39 um, 10,954 um2 (457 rows of 0.27 um)
+   * - Core
+     - 1,788 sites by 501 rows from (1.08, 1.08)
+     - 1,604 sites by 449 rows from (1.08, 1.08), 86.616 x 121.23 um
+   * - ``sym_in`` and ``sym_out`` pins, M4
+     - west and east edges, 256 each over 135.27 um
+     - west and east edges, 256 each from y 1.308 to 122.076 um (about
+       0.47 um a pin), lane 0 at the south
+   * - ``rst_n``, ``adv_en``, ``clk``, M5
+     - middle of the north edge
+     - middle of the north edge (x 43.2 to 44.6 um)
+   * - Ring ports, M5
+     - north edge, east of the middle
+     - north edge, from x 48.9 to 85.5 um
+   * - Test ports, M5
+     - south edge, about the middle
+     - south edge, from x 35.0 to 53.8 um
+   * - Power pins on M9, 1.6 um wide
+     - five VSS and four VDD straps
+     - four VSS straps at x 5.08 + 21.6 k um and four VDD straps at
+       x 15.88 + 21.6 k um (centres), from y 1.071 to 122.319 um
+   * - ``clk`` period and port budgets
+     - 800 ps; ``sym_in`` 360, ``adv_en`` 441, ``sym_out`` 320 ps
+     - 888.9 ps, as releases 1.0 to 1.3; ``sym_in`` 400, ``adv_en`` 490,
+       ``sym_out`` 355 ps; ring 2.0 ns as before
+   * - ``clk`` insertion in the Liberty views, min / max at the first slew
+     - 110.4 / 216.1 ps SS, 66.5 / 129.5 ps FF
+     - 107.7 / 191.0 ps SS, 66.7 / 118.9 ps FF
+   * - ``clk`` pin capacitance
+     - 2.81 fF SS
+     - 3.07 fF SS, 3.53 fF FF: the root buffer stands under the pin
+   * - ``ring_clk`` insertion, min / max at the first slew
+     - 71.5 / 79.3 ps SS, 43.7 / 48.8 ps FF
+     - 72.9 / 80.7 ps SS, 44.4 / 49.2 ps FF; pin 4.92 fF SS, 5.38 fF FF
+   * - ID (0x00)
+     - 0x504E4303
+     - 0x504E4304
+   * - Scan chains
+     - 776 or 777 flops on each ``clk`` chain; chain 7 542 flops, not
+       inverted
+     - chains 0, 1, 3 and 5 hold 774 flops and do not invert, chains 2, 4
+       and 6 hold 775 and invert; chain 7 on ``ring_clk`` holds 537 flops
+       and inverts
+   * - Interface arcs
+     - 1.5's views
+     - 1.6's views; the port registers sit at their pins, as in 1.2
+   * - GDS, netlist, SPEF
+     - ``build/metal/flow/final.gds``, ``build/metal/views/``
+     - ``build/short/flow/final.gds``, ``build/short/views/``
+   * - LEF, Liberty, constraints
+     - ``handoff/1.5/``
+     - ``handoff/1.6/``
+   * - Reference model
+     - 1.5's patched model
+     - 1.6's patched model in ``build/short/src/model/`` (``make
+       short-src``), created with ``delay_words=64`` and
+       ``history_words=128``
+
+Placement
+---------
+
+The copies stand in one column as for release 1.0, alternating R0 and MX
+from the south, every one at the same x origin on the hub's 21.6 um M9
+grid, and the hub places no cells within 2.16 um of a copy's outline. With
+the hub's M4 tracks at 0.012 + 0.048 k um from its row origin, an R0 copy
+stands on a multiple of 2.16 um and an MX copy 0.81 um past one, which
+keeps every side pin on a track. The channels then come out as 11.34 um
+between facing north edges and 11.88 um between facing south edges, and
+the column of eight is 1,068.12 um tall. The own check places eight
+copies this way from 1.6's LEF, finds all 5,112 signal pins on their
+tracks and the power pins on the hub's grid in both orientations, and
+routes 476 hub nets to the pins with no violation (``make short-checks``,
+r45).
+
+Firmware
+--------
+
+Firmware reads the ID before it relies on a field whose range depends on
+the release. With ID 0x504E4304 the delay line and the history are these,
+and the interface description (Smaller memories) gives every field:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 to 1.5
+     - Release 1.6
+   * - DELAY.D
+     - 16 to 127, walk-off -8 to +103 cycles
+     - 16 to 63, walk-off -8 to +39 cycles; a write of 64 to 127 stores 63
+   * - Zero walk-off
+     - D = 24
+     - D = 24
+   * - History depth
+     - 256 words
+     - 128 words
+   * - HISTORY.post
+     - 0 to 255, reset 128
+     - 0 to 127, reset 64; a write of 128 to 255 stores 127
+   * - hp in the status word
+     - 0 to 255
+     - 0 to 127, advancing modulo 128
+   * - History fetch (kind 0)
+     - the word at the address
+     - the word at the address modulo 128; FETCH's status shows the
+       address as written
+
+A driver written for 1.5 runs on 1.6 unchanged as long as its delays stay
+within 16 to 63, its post counts within 127 and its history addresses
+below 128, and it takes hp as counting modulo 128. Larger values of D and
+post are stored clamped and read back so.
+
+Power and clocks
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power at TT on the sustained workload (estimate)
+     - 70.22 mW, of which the memories 47.24 mW, logic 22.98 mW and the
+       clock network 4.80 mW
+   * - Static IR drop inside the block, sources at its M9 pins (estimate)
+     - 0.78% on VSS (5.44 mV) at slice 1's delay memory, 0.57% on VDD
+       (4 mV) at a memory clock buffer in the strip
+   * - ``clk`` insertion at SS, own check
+     - 197.0, 205.9 and 211.0 ps for the first, mean and last register,
+       skew 14.0 ps; the memories 126.6 to 141.0 ps
+   * - ``ring_clk`` insertion at SS, own check
+     - 97.1 to 99.5 ps, skew 2.4 ps
+
+The block's drop of 0.78% leaves the hub about 2.2% of the 3% limit from
+its bumps to the block's M9 pins. The port budgets count from the mean
+clock arrival at the block's registers in sign-off, 188.7 ps at SS and
+113.7 ps at FF for ``clk``, and the hand-off constraints take
+``u_slice[2].u_lane1.i_sin[3]`` and ``u_ring.fetch_data[10]`` as the
+reference registers. The memories are clocked about 71 ps ahead of the
+registers at SS, which is internal to the block. The Liberty views carry
+no power tables, so the hub takes the power from the table above.
+
+Spare cells
+-----------
+
+The base layers hold 406 spare cells in 29 groups, as in release 1.4:
+2 groups in the strip, 12 in the tone path, 3 in each slice region and
+3 in the north region, named and built as 1.4's. The spare flops have D
+tied low, sit on their region's ungated ``clk`` leaf and are counted in
+the chain lengths above.

@@ -2073,8 +2073,8 @@ and block M1 to M4 over themselves, as the old ones do. Each sits behind
 its own wrapper (``pnc_sram_1r1w_64x64``, ``pnc_sram_1rw_128x64``) with
 its own simulation model. Both have typical-only Liberty, so their timing
 takes the 10% derate and every figure that rests on them is an estimate.
-The power estimates are the mission's, 4 mW for each delay memory and
-3 mW for the history memory.
+The power estimates are those of the locked limits, 4 mW for each delay
+memory and 3 mW for the history memory.
 
 Function
 --------
@@ -2143,8 +2143,8 @@ the die 88.776 x 123.39 um, 10,954 um2, under the locked goal of
 The counts stay fixed because a netlist only 0.6% larger than 1.1's
 would round up to 1,608 sites by 451 rows and a die over the goal. The
 starting utilization of 1.6's own synthesized netlist is reported against
-them: [FILL from the floorplan run r4x: cells ____ um2 and memories
-1,297.5 um2 in 10,500.5 um2 of core, ____%].
+them. Its scan-mapped cells take 5,434.3 um2 and the memories 1,297.5 um2,
+64.11% of the 10,500.5 um2 core (floorplan check, runs r43 and r45).
 
 Floorplan
 ---------
@@ -2208,6 +2208,11 @@ is fixed in advance, in two steps, each routed again as a trial:
 A fault that both steps leave changes the floorplan, and that change is
 reviewed as a change of the plan before the first full layout.
 
+The trial (r42) reached all 206 connected pins of the memory, and the
+router's faults at the column were all repaired by its third pass, so
+neither step was taken. The column keeps the 2.0 um keep-out and the
+0.1 um closure.
+
 Power grid
 ----------
 
@@ -2242,6 +2247,44 @@ before the balance where that is lower, since the balance never makes the
 worst path worse. The run record gives the estimate beside the
 extraction.
 
+1.4's balance kept its second round, the one that adds delay cells,
+whatever it gave. On 1.6's first two layouts that round took the skew on
+the routes from 13.4 to 16.6 ps (r43) and from 14.0 to 18.9 ps (r44). In
+1.6 a round is kept only when it ends with less skew than the best round
+before it and with setup above the floor. Otherwise its sizes are set
+back, the delay cells that it added come out and those that it took out
+go back. Four more rules keep the tries close to what the routes give:
+
+- Only the groups whose registers lie more than 5 ps from the aim
+  change. Each change is legalized and its nets are routed anew, which
+  moves the neighbours' wires by more than most steps are worth.
+- A gate or leaf moves one size a step. Two sizes at once came out
+  nearly twice as far as tried (6 ps earlier for 3 ps).
+- Every driver is tried at once, which changes the load on the branch
+  nets above them. The shift that this causes at a driver's own input is
+  taken off its tried shift, since alone a driver's change barely moves
+  its branch.
+- A delay cell is not combined with a new size of the gate behind it,
+  because the cell drives the gate's input and the two shifts do not add
+  as tried. In r44 slice 3's delay-line step gate, with a delay cell and
+  two sizes up, came out 14.4 ps later.
+
+These rules keep a round from ending worse than it began, but they do not
+close the gap between the estimate and the extraction. On the second
+layout the registers spread by 14.0 ps on the global routes and by 16.1
+to 16.2 ps on the extracted wires, and no balance that was tried brought
+the extracted figure under 15 ps (r44).
+
+The ECO stage therefore trims the skew on the extracted wires before its
+other repairs. The leaf buffer of the latest registers takes its SLVT
+twin and that of the earliest its LVT twin. The twins have the same
+footprint and pins, so no wire moves and the extraction stays true. A
+swap is kept only when it lowers the skew of ``clk``'s registers as the
+own check measures it. The trim stops at 14.0 ps, a ps under the bound
+for the wires that the later repairs move, or when no leaf at either end
+can swap. On r45's layout the balance changed no cell, and four swaps
+took the extracted skew from 16.2 to 14.0 ps.
+
 ``ring_clk`` keeps its tree from the tree builder with 1.0's root cell.
 The insertion is stated in the integration notes and the Liberty views.
 
@@ -2260,40 +2303,73 @@ Regions
 
 Membership follows the data, as in 1.2: configuration registers go with
 the unit that they configure, and the input stage's final sum with the
-tone path. Each region's box is sized from 1.6's own unit areas, placed
-and repaired behind the tree, at the fills at which 1.3 placed them, and
-the boxes follow the memories' keep-outs. The regions are fences for the
-global placement only, at a target density of 0.76, above the fullest
-region's fill.
+tone path. The boxes were first sized from release 1.2's placed cells by
+unit, at the fills at which 1.3 placed them (strip 339 um2, tone path
+2,218 um2 at 71%, each slice about 642 um2 at 70%, north 591 um2 at 70%),
+and they follow the memories' keep-outs. The strip runs west of the
+column's keep-out (x 8.26) and the tone path east of it (x 20.62). The
+north region takes a band along the north edge over the slices and a foot
+down between the tone path and the slices.
+
+On the first layout (r43) the history recorder had 89.9% of its cells in
+its region. They gathered on both sides of the foot's west edge, then at
+x 42.07, beside the history memory's pins. The foot now starts at the
+history memory's keep-out (x 41.34) and, under the memory, at x 39.0. On
+that layout 1.06% of the cells belonged to no unit, against at most 1%.
+The placer keeps such cells out of the regions, and the sliver beside the
+history memory's keep-out had held them. Eight rows along the south edge
+under the tone path now stay outside every region for them.
+
+The regions are fences for the global placement only, at a target density
+of 0.76, above the fullest region's fill. The cells and fills below are
+those of the floorplan check on r45's final layout: every placed cell
+whose centre lies in a box, spare, clock and hold cells included, over
+the box less the keep-outs.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Units
-     - Box (um)
-     - 1.6's cells and spares (um2)
+     - Boxes (um)
+     - Cells (um2)
      - Fill
    * - strip
      - input, delay_0 to delay_3
-     - [FILL r4x]
-     - [FILL r4x]
-     - [FILL r4x]
+     - (1.08, 1.08) to (8.26, 122.31)
+     - 343.7
+     - 39.5%
    * - tone
      - final sum, tone filter, PLL, interpolator
-     - [FILL r4x]
-     - [FILL r4x]
-     - [FILL r4x]
-   * - slice_0 to slice_3
-     - one slice each
-     - [FILL r4x]
-     - [FILL r4x]
-     - [FILL r4x]
+     - (20.62, 3.24) to (54.90, 80.00); (20.62, 80.00) to (39.00, 99.55)
+     - 2,252.8
+     - 75.4%
+   * - slice_0
+     - slice 0
+     - (54.90, 1.08) to (87.696, 29.06)
+     - 639.6
+     - 69.7%
+   * - slice_1
+     - slice 1
+     - (54.90, 29.06) to (87.696, 57.04)
+     - 651.0
+     - 70.9%
+   * - slice_2
+     - slice 2
+     - (54.90, 57.04) to (87.696, 85.02)
+     - 650.6
+     - 70.9%
+   * - slice_3
+     - slice 3
+     - (54.90, 85.02) to (87.696, 113.00)
+     - 650.9
+     - 70.9%
    * - north
      - history, ring node, control
-     - [FILL r4x]
-     - [FILL r4x]
-     - [FILL r4x]
+     - (41.34, 113.00) to (87.696, 122.31); (41.34, 99.55) to (54.90,
+       113.00); (39.00, 80.00) to (54.90, 99.55)
+     - 635.6
+     - 68.7%
 
 The first layout is judged at global routing (overflow by layer and the
 congestion map) and after the tree's repair (cell area and setup) before

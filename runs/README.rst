@@ -475,3 +475,58 @@ paths, the diagnosis and the fix.
      -
      - 0
      -
+   * - `r42 <r42_release_1_6_pin_trial.rst>`_
+     - c4c10d9
+     - 1.6's pin access trial: slice 0's delay memory and its strip routed
+       alone, 206 of 206 pins reached, no fault
+     - 451 nets
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - `r43 <r43_release_1_6_first_layout.rst>`_
+     - c4c10d9
+     - 1.6's first full layout and sign-off of layout, logic and timing:
+       skew 16.2 ps and the history region 89.9% missed
+     - 39,349 placed
+     - +35.1
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 5,796
+   * - `r44 <r44_release_1_6_skew.rst>`_
+     - e90a7ba
+     - 1.6's second layout: regions, leaf balance tries, skew trim on the
+       extracted wires (16.2 to 14.0 ps)
+     - 39,624 placed
+     - +35.0 (flow)
+     - 0
+     - +9.3 (FF, flow)
+     - 0
+     - 0
+     -
+   * - `r45 <r45_release_1_6_signoff.rst>`_
+     - e90a7ba
+     - ``signoff run signoff/pnc_16.toml --record``: SIGNOFF PASS, 30
+       passed; own checks 13 of 13, proof 1,258 of 1,258
+     - 39,609 placed
+     - +40.7
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 5,837
+   * - `r46 <r46_release_1_6_release.rst>`_
+     - 70589ac
+     - ``signoff run signoff/pnc_16.toml --release``: SIGNOFF PASS, 31
+       passed, record 22 of 22, nothing open
+     - 39,609 placed
+     - +40.7
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 5,837
