@@ -299,6 +299,6 @@ What stays open
   15 rules that stock blocks break too are not judged.
 - The pin access trial judged slice 0's delay memory alone. The other
   three are covered by the full layout's routing and DRC.
-- CI on a fresh clone with 1.6's streams, and ``make signoff`` of all
-  seven releases on a clean checkout, are given in their own run records
-  once they have run.
+- CI on a fresh clone of commit 70589ac, with 1.6's streams, passed 21
+  of 21 in 864 s (r47). ``make signoff`` of all seven releases on a clean
+  checkout is given in its own run record once it has run.

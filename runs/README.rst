@@ -530,3 +530,14 @@ paths, the diagnosis and the fix.
      - 0
      - 0
      - 5,837
+   * - `r47 <r47_ci_seven_releases.rst>`_
+     - 70589ac
+     - ``.ci/run`` on a fresh clone, with release 1.6's streams: 21 of 21
+       passed in 864 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
