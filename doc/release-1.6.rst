@@ -301,4 +301,5 @@ What stays open
   three are covered by the full layout's routing and DRC.
 - CI on a fresh clone of commit 70589ac, with 1.6's streams, passed 21
   of 21 in 864 s (r47). ``make signoff`` of all seven releases on a clean
-  checkout is given in its own run record once it has run.
+  checkout of commit 05b6565 (r48, 6,954 s) rebuilt every file with the
+  sums above and read PASS for 1.6.

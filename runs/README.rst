@@ -541,3 +541,15 @@ paths, the diagnosis and the fix.
      -
      -
      -
+   * - `r48 <r48_seven_releases_clean.rst>`_
+     - 05b6565
+     - make signoff of the seven releases from a clean checkout, sign-offs
+       side by side, 6,954 s: every sum as its release notes, PASS for
+       1.0, 1.1, 1.4, 1.5, 1.6, OPEN for 1.2, 1.3 on their rows
+     -
+     - +40.7 (1.6)
+     - 0
+     - +8.6 (1.6)
+     -
+     - 0
+     -
