@@ -13,6 +13,17 @@
 # and inverted by a spare of the flag's own: the tree's nets of the other
 # polarity are driven by single-size cells, and loading them slowed the
 # reset's arcs in the hand-off views.
+#
+# Release 1.5.1 adds the reset mend. The history memory's write enable
+# takes a record step of its own, without the core reset (net3691); 1.4's
+# AND keeps feeding the recorder's state, where the reset wins anyway.
+# Every ring-side reader of link_reset (_13766_, and _13767_ by way of
+# rebuffer558's inverter) moves to link_hold (_13765_), which leaves
+# link_reset to the core. APPLY's status bits take link_hold through
+# their read terms, and the command halves' next values take link_up, a
+# spare flop holding the link's state (_39730_) from the edge before.
+# Only nets without wiring on V4 and up lose a pin, so that they can be
+# routed again whole on M2 to M4.
 
 set metal_change {
   tone_11_nor0   A   _39253_                {length zero}
@@ -75,12 +86,60 @@ set metal_change {
   north_0_mux0   A1  eco15_id_read          {}
   north_0_mux0   B1  _38194_                {ring_out_data[0] next, 1.4}
   north_0_mux0   Y   eco15_id_bit           {ring_out_data[0] next}
+
+  north_2_nand2  A   _06792_                {acc_run}
+  north_2_nand2  B   net749                 {adv_q}
+  north_2_nand2  Y   eco15_run_step_n       {}
+  north_2_nor2   A   eco15_run_step_n       {}
+  north_2_nor2   B   _39759_                {frozen}
+  north_2_nor2   Y   eco15_record_step      {record step, without the core reset}
+
+  north_0_flop0  D   _39730_                {link open}
+  north_0_inv1   A   spare_north_0_flop0_scan  {not link_up}
+  north_0_inv1   Y   eco15_link_up          {link_up}
+  north_0_nand2  A   _39769_                {request and acknowledge differ}
+  north_0_nand2  B   eco15_link_up          {}
+  north_0_nand2  Y   eco15_request_up_n     {}
+  north_0_nor1   A   eco15_request_up_n     {}
+  north_0_nor1   B   _39779_                {command_take}
+  north_0_nor1   Y   eco15_command_ok       {command pending, link up}
+  north_0_ao0    A1  _39706_                {xfer_command[1]}
+  north_0_ao0    A2  eco15_command_ok       {}
+  north_0_ao0    Y   eco15_arm_next         {history_arm next}
+  north_2_ao0    A1  _39704_                {xfer_command[0]}
+  north_2_ao0    A2  eco15_command_ok       {}
+  north_2_ao0    Y   eco15_trigger_next     {history_trigger next}
+
+  north_0_nand1  A   _25707_                {apply_queued}
+  north_0_nand1  B   net558                 {not link_hold, once moved}
+  north_0_nand1  Y   eco15_shown_queued_n   {APPLY bit 1, inverted}
+  north_2_nor1   A   _38258_                {no APPLY status read}
+  north_2_nor1   B   net558                 {not link_hold}
+  north_2_nor1   Y   eco15_apply_read_hold  {APPLY status read, link held}
 }
 
 # Sinks moved from 1.4's nets to the change's
 set metal_sinks {
   {u_ctrl.fetch_word\[4\]$_DFFE_PP_}   D   eco15_word_4
   {u_ring.ring_out_data\[0\]$_DFF_P_}  D   eco15_id_bit
+
+  _40783_                              A   eco15_record_step
+  _57360_                              B   _13765_
+  _68257_                              A   _13765_
+  _68938_                              B   _13765_
+  _69306_                              B   _13765_
+  _69313_                              B   _13765_
+  _69314_                              B2  _13765_
+  rebuffer558                          A   _13765_
+  _69273_                              D   net558
+  _69301_                              A   net558
+  _69305_                              A1  net558
+  _69305_                              B1  net558
+  {u_ctrl.history_arm$_SDFF_PP0_}      D   eco15_arm_next
+  {u_ctrl.history_trigger$_SDFF_PP0_}  D   eco15_trigger_next
+  _67753_                              B3  net558
+  _67779_                              B1  eco15_shown_queued_n
+  _67813_                              B2  eco15_apply_read_hold
 }
 
 # Connects the change; returns the nets whose pins changed

@@ -11,7 +11,7 @@ METAL_RTL := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
 METAL_SYNTH_DIR := $(METAL_DIR)/synth
 METAL_SYNTH := $(METAL_SYNTH_DIR)/$(DESIGN).v
 METAL_FLOW_DIR := $(METAL_DIR)/flow
-METAL_PATCHES := eco/metal/rtl.patch eco/metal/model.patch eco/metal/tb.patch
+METAL_PATCHES := eco/metal/rtl.patch eco/metal/model.patch eco/metal/tb.patch resets/rtl.patch resets/model.patch
 METAL_STAMP_DIR := $(METAL_FLOW_DIR)/inputs
 METAL_FINAL := $(METAL_FLOW_DIR)/13_final.odb
 METAL_START := $(SPEED_FLOW_DIR)/13_final.odb
@@ -110,7 +110,8 @@ metal-views: metal-final
 # proof's copy of the netlist (eco/metal/rename.py): under its spare name
 # the search took the RTL's flag for a constant, since its short runs never
 # reach a loss of lock, found no partner for the flop and ended undecided.
-METAL_EQUIV_NAMES := spare_north_1_flop0=u_history.lost$$_SDFFE_PP0P_
+# Release 1.5.1's spare flop for link_up is named the same way.
+METAL_EQUIV_NAMES := spare_north_1_flop0=u_history.lost$$_SDFFE_PP0P_ spare_north_0_flop0=u_ctrl.link_up$$_SDFF_PP0_
 
 metal-equiv: metal-synth metal-final
 	mkdir -p $(METAL_DIR)/equiv_input

@@ -2,8 +2,9 @@
 
 Usage: splice.py CONNECT_DEF ROUTE_DEF NETS_TXT OUT_DEF
 
-A net routed whole takes the scratch copy's wiring in place of its own; a
-tapped net keeps its wiring and gains the branch. Every other line of the
+A net routed whole takes the scratch copy's wiring in place of its own, and
+one left with a single pin loses its wiring; a tapped net keeps its wiring
+and gains the branch. Every other line of the
 connected DEF is copied unchanged. Vias that the router defined in the
 scratch copy are added to the VIAS section.
 """
@@ -80,7 +81,8 @@ def main():
             raise SystemExit("net %s is missing from a DEF" % name)
         head, wiring = split_entry(connect, *connect_nets[name])
         _, branch = split_entry(route, *route_nets[name])
-        if not branch:
+        pins = sum(len(re.findall(r"\(\s*\S+\s+\S+\s*\)", line)) for line in head)
+        if not branch and not (kind == "route" and pins < 2):
             raise SystemExit("net %s was not routed" % name)
         if kind == "route":
             body = head + branch
