@@ -24,10 +24,12 @@ foreach vt {LVT SLVT} {
 # Macros last: their Liberty is in ns, and the first file sets the units
 lappend libs $lib_dir/fakeregfile_64x64.lib $lib_dir/fakeram7_128x64.lib
 
-# DFFHQx4 and the falling-edge flops have no scan twin, so the scan swap
-# after the floorplan could not replace them. SDF cells are left to that
-# swap, and clock gates come only from the RTL's wrappers.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# DFFHQx4 and DFFLQx4 have no scan twin, so the scan swap after the
+# floorplan could not replace them. The history's falling-edge copy of the
+# core reset is the one DFFLQN, and it stays out of the chains with the
+# synchronizers. SDF cells are left to that swap, and clock gates come only
+# from the RTL's wrappers.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
 read_liberty -dont_use $dont_use {*}$libs
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
