@@ -209,3 +209,4 @@ include r13/r13.mk
 include speed/speed.mk
 include eco/metal/metal.mk
 include short/short.mk
+include resets/resets.mk

@@ -1,0 +1,500 @@
+// Asynchronous reset assertion against the edges of clk and ring_clk
+module pnc_reset_edge_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real RING_PERIOD = 5.0;
+  localparam real EDGE_WINDOW = 0.05;
+  localparam logic [5:0] NODE = 6'd9;
+
+  localparam logic [1:0] OP_WRITE = 2'd0;
+  localparam logic [1:0] OP_READ = 2'd1;
+  localparam logic [1:0] OP_RESPONSE = 2'd2;
+
+  localparam logic [7:0] ADDR_APPLY = 8'h20;
+  localparam logic [7:0] ADDR_HISTORY_CMD = 8'h21;
+  localparam logic [7:0] ADDR_FETCH = 8'h22;
+
+  localparam int SCENARIO_A = 0;
+  localparam int SCENARIO_B = 1;
+  localparam int SCENARIO_C = 2;
+
+  localparam int HISTORY_PINS = 0;
+  localparam int RING_SELECTS = 1;
+  localparam int COMMAND_PAIR = 2;
+
+  // Ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         adv_en = 1'b0;
+  logic [255:0] sym_in = '0;
+  logic [255:0] sym_out;
+  logic         ring_clk = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         ring_in_valid = 1'b0;
+  logic [47:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+  logic [7:0]   scan_out;
+
+  pnc dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .adv_en         (adv_en),
+    .sym_in         (sym_in),
+    .sym_out        (sym_out),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_node_id   (NODE),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out)
+  );
+
+  // Clocks
+  real     clk_period = 0.0;
+  realtime clk_rise_at = 0.0;
+  realtime clk_fall_at = 0.0;
+  realtime ring_rise_at = 0.0;
+
+  initial begin : core_clock
+    longint edges;
+    if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0) begin
+      $display("RESET EDGE FAIL: no clk period, give +period_ns=");
+      $fatal(1);
+    end
+    edges = 0;
+    #0.3;
+    forever begin
+      clk_rise_at = $realtime;
+      clk = 1'b1;
+      #(0.3 + (edges + 0.5) * clk_period - $realtime);
+      clk_fall_at = $realtime;
+      clk = 1'b0;
+      edges++;
+      #(0.3 + edges * clk_period - $realtime);
+    end
+  end
+
+  initial begin : ring_clock
+    longint edges;
+    edges = 0;
+    #1.37;
+    forever begin
+      ring_rise_at = $realtime;
+      ring_clk = 1'b1;
+      #(1.37 + (edges + 0.5) * RING_PERIOD - $realtime);
+      ring_clk = 1'b0;
+      edges++;
+      #(1.37 + edges * RING_PERIOD - $realtime);
+    end
+  end
+
+  // Symbols
+  always @(negedge clk) begin
+    for (int word = 0; word < 8; word++) begin
+      sym_in[32 * word +: 32] = $urandom;
+    end
+  end
+
+  // Bookkeeping
+  string scenario_title [3] = '{
+    "A, core reset while recording",
+    "B, core reset with ring traffic",
+    "C, ring reset during a history command"
+  };
+  string group_title [3] = '{"history pins", "ring selects", "command pair"};
+
+  bit    watching = 1'b0;
+  int    scenario = SCENARIO_A;
+  string case_name = "bring-up";
+  int    changes [3][3];
+  int    cases_run [3];
+  int    cases_missed [3];
+  int    edge_changes [3];
+  int    probe_moves [string];
+  int    falling_edge_changes = 0;
+  int    lines_left = 40;
+
+  function automatic void report(input string message);
+    if (lines_left > 0) $display("RESET EDGE FAIL: %s", message);
+    if (lines_left == 1) $display("RESET EDGE FAIL: further failures are only counted");
+    lines_left--;
+  endfunction
+
+  // A change is legal only within the window after an edge. The history pins
+  // may also follow the falling clk edge, since a release may take the reset
+  // for them in a falling-edge register.
+  function automatic void edge_check(input string probe, input int group);
+    realtime since;
+    real     window;
+    if (!watching) return;
+    probe_moves[probe]++;
+    if (group == RING_SELECTS) begin
+      since = $realtime - ring_rise_at;
+      window = EDGE_WINDOW * RING_PERIOD;
+    end else begin
+      since = $realtime - clk_rise_at;
+      window = EDGE_WINDOW * clk_period;
+      if (group == HISTORY_PINS && since > window && $realtime - clk_fall_at <= window) begin
+        falling_edge_changes++;
+        since = 0.0;
+      end
+    end
+    if (since <= window) begin
+      edge_changes[group]++;
+      return;
+    end
+    changes[scenario][group]++;
+    report($sformatf("%s, %s: %s changed to %0b %.3f ns after the %s edge",
+                     scenario_title[scenario], case_name, probe, probe_value(probe), since,
+                     group == RING_SELECTS ? "ring_clk" : "clk"));
+  endfunction
+
+  // Probe map: these selects are no nets of their own, so each design's form is rebuilt here
+  logic       fetch_branch;
+  logic       fetch_write_status;
+  logic       apply_count_enable;
+  logic [1:0] command_pair_next;
+
+`ifdef LINK_SELECTS_COMBINATIONAL
+  assign fetch_branch = dut.u_ring.fetch_busy && dut.u_ring.link_reset;
+  assign fetch_write_status = dut.u_ring.fetch_accept && dut.u_ring.link_reset;
+  assign apply_count_enable = dut.u_ring.apply_done && !dut.u_ring.link_reset;
+  assign command_pair_next = {2{!dut.u_ctrl.link_down && dut.u_ctrl.command_pending}} & dut.u_ctrl.xfer_command;
+`else
+  assign fetch_branch = dut.u_ring.fetch_busy && dut.u_ring.link_hold;
+  assign fetch_write_status = dut.u_ring.fetch_accept && dut.u_ring.link_hold;
+  assign apply_count_enable = dut.u_ring.apply_done && !dut.u_ring.link_hold;
+  assign command_pair_next = {2{dut.u_ctrl.link_up && dut.u_ctrl.command_pending}} & dut.u_ctrl.xfer_command;
+`endif
+
+  string probe_names [11] = '{
+    "u_history.u_sram.enable",
+    "u_history.u_sram.write_enable",
+    "u_ring.apply_start",
+    "u_ring.command_start",
+    "u_ring.fetch_free",
+    "u_ring.fetch_accept",
+    "u_ring.fetch_start",
+    "fetch branch",
+    "fetch write status",
+    "APPLY count enable",
+    "command pair"
+  };
+
+  function automatic logic [1:0] probe_value(input string probe);
+    case (probe)
+      "u_history.u_sram.enable": return dut.u_history.u_sram.enable;
+      "u_history.u_sram.write_enable": return dut.u_history.u_sram.write_enable;
+      "u_ring.apply_start": return dut.u_ring.apply_start;
+      "u_ring.command_start": return dut.u_ring.command_start;
+      "u_ring.fetch_free": return dut.u_ring.fetch_free;
+      "u_ring.fetch_accept": return dut.u_ring.fetch_accept;
+      "u_ring.fetch_start": return dut.u_ring.fetch_start;
+      "fetch branch": return fetch_branch;
+      "fetch write status": return fetch_write_status;
+      "APPLY count enable": return apply_count_enable;
+      "command pair": return command_pair_next;
+      default: return 'x;
+    endcase
+  endfunction
+
+  // Watched signals
+  always @(dut.u_history.u_sram.enable) edge_check("u_history.u_sram.enable", HISTORY_PINS);
+  always @(dut.u_history.u_sram.write_enable) edge_check("u_history.u_sram.write_enable", HISTORY_PINS);
+  always @(dut.u_ring.apply_start) edge_check("u_ring.apply_start", RING_SELECTS);
+  always @(dut.u_ring.command_start) edge_check("u_ring.command_start", RING_SELECTS);
+  always @(dut.u_ring.fetch_free) edge_check("u_ring.fetch_free", RING_SELECTS);
+  always @(dut.u_ring.fetch_accept) edge_check("u_ring.fetch_accept", RING_SELECTS);
+  always @(dut.u_ring.fetch_start) edge_check("u_ring.fetch_start", RING_SELECTS);
+  always @(fetch_branch) edge_check("fetch branch", RING_SELECTS);
+  always @(fetch_write_status) edge_check("fetch write status", RING_SELECTS);
+  always @(apply_count_enable) edge_check("APPLY count enable", RING_SELECTS);
+  always @(command_pair_next) edge_check("command pair", COMMAND_PAIR);
+
+  // Run end
+  task automatic finish_run(input string abort_reason);
+    bit failed;
+    failed = abort_reason != "";
+    if (failed) $display("RESET EDGE FAIL: %s, %s: %s", scenario_title[scenario], case_name, abort_reason);
+    for (int s = 0; s < 3; s++) begin
+      int total;
+      total = changes[s][HISTORY_PINS] + changes[s][RING_SELECTS] + changes[s][COMMAND_PAIR];
+      $display("reset-edge %s: %0d cases, %0d missed their condition; changes between edges: %s %0d, %s %0d, %s %0d",
+               scenario_title[s], cases_run[s], cases_missed[s],
+               group_title[HISTORY_PINS], changes[s][HISTORY_PINS], group_title[RING_SELECTS], changes[s][RING_SELECTS],
+               group_title[COMMAND_PAIR], changes[s][COMMAND_PAIR]);
+      if (cases_run[s] == 0 || cases_missed[s] != 0 || total != 0) begin
+        $display("RESET EDGE FAIL: scenario %s", scenario_title[s]);
+        failed = 1'b1;
+      end
+    end
+    $display("reset-edge: changes at edges: %s %0d (%0d of them at the falling clk edge), %s %0d, %s %0d",
+             group_title[HISTORY_PINS], edge_changes[HISTORY_PINS], falling_edge_changes,
+             group_title[RING_SELECTS], edge_changes[RING_SELECTS], group_title[COMMAND_PAIR], edge_changes[COMMAND_PAIR]);
+
+    // Probes that never moved
+    foreach (probe_names[p]) begin
+      if (!probe_moves.exists(probe_names[p])) begin
+        $display("RESET EDGE FAIL: %s never changed during the run", probe_names[p]);
+        failed = 1'b1;
+      end
+    end
+    if (failed) begin
+      $display("RESET EDGE FAIL");
+      $fatal(1, "reset-edge run failed");
+    end
+    $display("RESET EDGE PASS");
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    #20000;
+    finish_run("watchdog: the run did not end within 20 us");
+  end
+
+  // Ring driver
+  // One queued flit per ring cycle
+  logic [47:0] flit_queue [$];
+
+  always @(negedge ring_clk) begin
+    if (flit_queue.size() != 0) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = flit_queue.pop_front();
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = '0;
+    end
+  end
+
+  task automatic ring_push(input logic [1:0] operation, input logic [7:0] address, input logic [31:0] data);
+    flit_queue.push_back({operation, NODE, address, data});
+  endtask
+
+  // Returns 1 ps after the ring_clk edge at which the node's input register
+  // takes the write, so that its decode can be read.
+  task automatic wait_decode(input logic [7:0] address);
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      @(posedge ring_clk);
+      #0.001;
+      if (dut.u_ring.write && dut.u_ring.address == address) return;
+    end
+    finish_run($sformatf("the write to %02x never reached the node's decode", address));
+  endtask
+
+  // A write leaves the node as a response too, so a read is sent on an idle
+  // ring and its response is taken in exactly its own slot.
+  task automatic ring_read(input logic [7:0] address, output logic [31:0] value);
+    while (flit_queue.size() != 0) @(posedge ring_clk);
+    @(posedge ring_clk);
+    #0.001;
+    ring_push(OP_READ, address, '0);
+    repeat (2) @(posedge ring_clk);
+    #0.001;
+    if (ring_out_valid !== 1'b1 || ring_out_data[47:32] !== {OP_RESPONSE, NODE, address}) begin
+      finish_run($sformatf("no response to a read of %02x", address));
+    end
+    value = ring_out_data[31:0];
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [31:0] data);
+    ring_push(OP_WRITE, address, data);
+    wait_decode(address);
+  endtask
+
+  // Channel waits
+  task automatic wait_landed();
+    logic [31:0] status;
+    for (int poll = 0; poll < 100; poll++) begin
+      ring_read(ADDR_APPLY, status);
+      if (status[3:0] == 4'd0) return;
+    end
+    finish_run($sformatf("APPLY status stays %08x, the automatic apply never lands", status));
+  endtask
+
+  task automatic wait_idle(input logic [7:0] address);
+    logic [31:0] status;
+    for (int poll = 0; poll < 50; poll++) begin
+      ring_read(address, status);
+      if (!status[0]) return;
+    end
+    finish_run($sformatf("register %02x stays busy", address));
+  endtask
+
+  task automatic wait_recording();
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      @(posedge clk);
+      #(0.1 * clk_period);
+      if (dut.u_history.write_enable === 1'b1) return;
+    end
+    finish_run("the history recorder never writes");
+  endtask
+
+  // Resets
+  task automatic release_core_reset();
+    repeat (4) @(posedge ring_clk);
+    @(negedge clk);
+    #(0.2 * clk_period);
+    rst_n = 1'b1;
+    wait_landed();
+  endtask
+
+  task automatic release_ring_reset();
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+  endtask
+
+  task automatic start_case(input int which, input string name);
+    scenario = which;
+    case_name = name;
+    cases_run[which]++;
+  endtask
+
+  task automatic missed(input string condition);
+    cases_missed[scenario]++;
+    report($sformatf("%s, %s: not reached, %s", scenario_title[scenario], case_name, condition));
+  endtask
+
+  // A: core reset while recording
+  task automatic core_reset_recording(input real phase);
+    start_case(SCENARIO_A, $sformatf("rst_n at %.1f of the clk period", phase));
+    wait_recording();
+    @(posedge clk);
+    #(phase * clk_period);
+    if (dut.u_history.u_sram.enable !== 1'b1 || dut.u_history.u_sram.write_enable !== 1'b1) begin
+      missed("the recorder was not writing as the reset fell");
+    end
+    rst_n = 1'b0;
+    release_core_reset();
+  endtask
+
+  // B: core reset with ring traffic
+  localparam int FETCH_IN_FLIGHT = 0;
+  localparam int FETCH_WRITE = 1;
+  localparam int APPLY_WRITE = 2;
+  localparam int APPLY_ACKNOWLEDGE = 3;
+  localparam int COMMAND_WRITE = 4;
+
+  task automatic core_reset_ring_traffic(input int traffic, input real phase);
+    string traffic_title [5] = '{
+      "FETCH in flight with a second FETCH decoded",
+      "FETCH write decoded",
+      "APPLY write decoded",
+      "apply acknowledge arriving",
+      "HISTORY_CMD write decoded"
+    };
+    bit          reached;
+    logic [31:0] status;
+    start_case(SCENARIO_B, $sformatf("%s, rst_n at %.1f of the ring period", traffic_title[traffic], phase));
+
+    case (traffic)
+      FETCH_IN_FLIGHT: begin
+        ring_write(ADDR_FETCH, 32'h1);
+        ring_push(OP_WRITE, ADDR_FETCH, 32'h1);
+        wait_decode(ADDR_FETCH);
+      end
+      FETCH_WRITE: begin
+        ring_write(ADDR_FETCH, 32'h1);
+      end
+      APPLY_WRITE: begin
+        ring_write(ADDR_APPLY, 32'h0);
+      end
+      APPLY_ACKNOWLEDGE: begin
+        ring_write(ADDR_APPLY, 32'h0);
+        for (int cycle = 0; cycle < 20 && !dut.u_ring.apply_done; cycle++) begin
+          @(posedge ring_clk);
+          #0.001;
+        end
+      end
+      COMMAND_WRITE: begin
+        ring_write(ADDR_HISTORY_CMD, 32'h0);
+      end
+      default: begin
+      end
+    endcase
+    #(phase * RING_PERIOD - 0.001);
+
+    case (traffic)
+      FETCH_IN_FLIGHT: reached = dut.u_ring.fetch_busy && !dut.u_ring.fetch_done && dut.u_ring.fetch_write;
+      FETCH_WRITE: reached = dut.u_ring.fetch_write && !dut.u_ring.fetch_busy;
+      APPLY_WRITE: reached = dut.u_ring.apply_write && !dut.u_ring.apply_busy;
+      APPLY_ACKNOWLEDGE: reached = dut.u_ring.apply_done;
+      COMMAND_WRITE: reached = dut.u_ring.command_write && !dut.u_ring.command_busy;
+      default: reached = 1'b0;
+    endcase
+    if (!reached || dut.u_ring.link_reset !== 1'b0) missed("the traffic was not where the case needs it");
+    rst_n = 1'b0;
+
+    // Fetch during the core reset
+    repeat (3) @(posedge ring_clk);
+    ring_write(ADDR_FETCH, 32'h1);
+    ring_read(ADDR_FETCH, status);
+    if (status[3:0] != 4'b1010) missed($sformatf("FETCH written in the core reset reads %08x", status));
+
+    release_core_reset();
+    wait_idle(ADDR_FETCH);
+    wait_idle(ADDR_HISTORY_CMD);
+  endtask
+
+  // C: ring reset as the core takes a command
+  task automatic ring_reset_command(input real phase);
+    bit reached;
+    start_case(SCENARIO_C, $sformatf("ring_rst_n at %.1f of the clk period", phase));
+    ring_write(ADDR_HISTORY_CMD, 32'h3);
+    reached = 1'b0;
+    for (int cycle = 0; cycle < 40 && !reached; cycle++) begin
+      @(posedge clk);
+      #(phase * clk_period);
+      reached = dut.u_ctrl.command_pending === 1'b1;
+    end
+    if (!reached || dut.u_ctrl.xfer_command !== 2'd3 || dut.u_ctrl.link_down !== 1'b0) begin
+      missed("the core was not taking the command as the reset fell");
+    end
+    ring_rst_n = 1'b0;
+
+    release_ring_reset();
+    wait_idle(ADDR_HISTORY_CMD);
+  endtask
+
+  // Sequence
+  initial begin : scenarios
+    static real clk_phases [4] = '{0.1, 0.3, 0.6, 0.9};
+    static real ring_phases [2] = '{0.3, 0.7};
+    static real command_phases [2] = '{0.3, 0.7};
+
+    // Bring-up, ring first
+    repeat (10) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    release_core_reset();
+    @(negedge clk);
+    adv_en = 1'b1;
+    wait_recording();
+    watching = 1'b1;
+
+    foreach (clk_phases[p]) core_reset_recording(clk_phases[p]);
+
+    // The recorder stays idle here, so that only the ring's selects can fail B.
+    @(negedge clk);
+    adv_en = 1'b0;
+    for (int traffic = FETCH_IN_FLIGHT; traffic <= COMMAND_WRITE; traffic++) begin
+      foreach (ring_phases[p]) core_reset_ring_traffic(traffic, ring_phases[p]);
+    end
+
+    @(negedge clk);
+    adv_en = 1'b1;
+    foreach (command_phases[p]) ring_reset_command(command_phases[p]);
+
+    finish_run("");
+  end
+
+endmodule
