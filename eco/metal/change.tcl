@@ -18,10 +18,13 @@
 # takes a record step of its own, without the core reset (net3691); 1.4's
 # AND keeps feeding the recorder's state, where the reset wins anyway.
 # Every ring-side reader of link_reset (_13766_, and _13767_ by way of
-# rebuffer558's inverter) moves to link_hold (_13765_), which leaves
-# link_reset to the core. APPLY's status bits take link_hold through
-# their read terms, and the command halves' next values take link_up, a
-# spare flop holding the link's state (_39730_) from the edge before.
+# rebuffer558's inverter) moves to link_closed, link_hold (_13765_) or the
+# ring's own reset (_08118_), which leaves link_reset to the core. 1.4's
+# logic stands in for the ring reset by link_reset wherever both clear a
+# register, so the ring reset must stay in what replaces it. APPLY's
+# status bits take link_closed through their read terms, and the command
+# halves' next values take link_up, a spare flop holding the link's state
+# (_39730_) from the edge before.
 # Only nets without wiring on V4 and up lose a pin, so that they can be
 # routed again whole on M2 to M4.
 
@@ -110,12 +113,18 @@ set metal_change {
   north_2_ao0    A2  eco15_command_ok       {}
   north_2_ao0    Y   eco15_trigger_next     {history_trigger next}
 
+  north_0_nor2   A   _13765_                {link_hold}
+  north_0_nor2   B   _08118_                {ring_rst}
+  north_0_nor2   Y   eco15_link_open        {not link_closed}
+  north_2_inv0   A   eco15_link_open        {}
+  north_2_inv0   Y   eco15_link_closed      {link_closed}
+
   north_0_nand1  A   _25707_                {apply_queued}
-  north_0_nand1  B   net558                 {not link_hold, once moved}
+  north_0_nand1  B   net558                 {not link_closed, once moved}
   north_0_nand1  Y   eco15_shown_queued_n   {APPLY bit 1, inverted}
   north_2_nor1   A   _38258_                {no APPLY status read}
-  north_2_nor1   B   net558                 {not link_hold}
-  north_2_nor1   Y   eco15_apply_read_hold  {APPLY status read, link held}
+  north_2_nor1   B   net558                 {not link_closed}
+  north_2_nor1   Y   eco15_apply_read_hold  {APPLY status read, link closed}
 }
 
 # Sinks moved from 1.4's nets to the change's
@@ -124,13 +133,13 @@ set metal_sinks {
   {u_ring.ring_out_data\[0\]$_DFF_P_}  D   eco15_id_bit
 
   _40783_                              A   eco15_record_step
-  _57360_                              B   _13765_
-  _68257_                              A   _13765_
-  _68938_                              B   _13765_
-  _69306_                              B   _13765_
-  _69313_                              B   _13765_
-  _69314_                              B2  _13765_
-  rebuffer558                          A   _13765_
+  _57360_                              B   eco15_link_closed
+  _68257_                              A   eco15_link_closed
+  _68938_                              B   eco15_link_closed
+  _69306_                              B   eco15_link_closed
+  _69313_                              B   eco15_link_closed
+  _69314_                              B2  eco15_link_closed
+  rebuffer558                          A   eco15_link_closed
   _69273_                              D   net558
   _69301_                              A   net558
   _69305_                              A1  net558
