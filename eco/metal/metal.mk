@@ -115,7 +115,7 @@ METAL_EQUIV_NAMES := spare_north_1_flop0=u_history.lost$$_SDFFE_PP0P_ spare_nort
 
 metal-equiv: metal-synth metal-final
 	mkdir -p $(METAL_DIR)/equiv_input
-	python3 eco/metal/rename.py $(METAL_FLOW_DIR)/final.v $(METAL_DIR)/equiv_input/$(DESIGN).v '$(METAL_EQUIV_NAMES)'
+	python3 eco/metal/rename.py $(METAL_FLOW_DIR)/final.v $(METAL_DIR)/equiv_input/$(DESIGN).v $(foreach name,$(METAL_EQUIV_NAMES),'$(name)')
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(METAL_DIR)/equiv_input/$(DESIGN).v EQUIV_RTL="$(METAL_RTL)" \
 	  EQUIV_HINTS=$(METAL_SYNTH_DIR)/stages EQUIV_OUT=$(BUILD)/equiv_metal \
 	  EQUIV_EXTRA_LIBS=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
