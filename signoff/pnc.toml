@@ -60,20 +60,20 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_ctrl.u_sync_reset.stage"]
 modes = ["func"]
-reason = "core reset pin, released through the three-stage core reset synchronizer"
+reason = "core reset pin, released through the three-stage core reset synchronizer; its output, asserted between two edges, also reaches the history memory's enables through logic, which releases 1.5.1 and 1.6.1 take through registers"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring.u_sync_reset.stage"]
 modes = ["func"]
-reason = "ring reset pin, released through the two-stage ring reset synchronizer"
+reason = "ring reset pin, released through the two-stage ring reset synchronizer; through link_reset it also selects ring registers that it does not clear between two edges, which releases 1.5.1 and 1.6.1 take through the registered link_hold"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_ctrl.u_sync_reset.stage[2]", "u_ring.link_hold", "u_ring.u_sync_core_reset.stage[1]", "u_ring.u_sync_reset.stage[1]"]
 modes = ["func"]
-reason = "each domain's reset sent to the other side, where it clears a local reset synchronizer that closes that side's channel ends"
+reason = "each domain's reset sent to the other side, where it clears a local reset synchronizer that closes that side's channel ends; its output there, asserted between two edges, also selects channel registers that it does not clear (taken through registers from releases 1.5.1 and 1.6.1)"
 # Hand-off views: the committed copies equal the ones that make views builds
 [[rebuilt]]
 committed = "handoff/pnc.lef"
