@@ -213,7 +213,9 @@ the shadow, and an apply copies every shadow to the core at once.
        flight; [1] queued, a merged apply waits; [2] core_in_reset;
        [3] config_needed, the core asks for configuration; [15:8] number of
        transfers acknowledged since the ring reset, modulo 256, automatic
-       ones included
+       ones included. config_needed reads 1 from a core reset until a
+       configuration has landed; busy and queued read 0 while
+       core_in_reset is 1 (releases 1.5.1 and 1.6.1, below)
    * - 0x21
      - HISTORY_CMD
      - W: command; R: status
@@ -226,8 +228,8 @@ the shadow, and an apply copies every shadow to the core at once.
      - 0
      - write: [2:0] kind, [15:8] history address. Read: [0] busy; [1] ready;
        [2] not_frozen; [3] core_in_reset; [4] rejected; [10:8] kind and
-       [23:16] address of the word held (release 1.6: history address
-       modulo 128, below)
+       [23:16] address of the last accepted FETCH write (release 1.6:
+       history address modulo 128, below)
    * - 0x23
      - FETCH_DATA_LO
      - RO
@@ -476,7 +478,8 @@ fields are consistent with each other.
      - [31:0] steps since the core's reset state ended; [63:32] stamp of the
        last apply
    * - 3
-     - [31:0] stamp of the trigger; [63:32] stamp of the last arm
+     - [31:0] stamp of the last accepted trigger, kept by an arm, 0 after a
+       core reset; [63:32] stamp of the last arm
    * - 4
      - [23:0] θ; [55:32] f
    * - 5
@@ -530,7 +533,8 @@ acknowledges it. A write while busy sets rejected and is otherwise dropped.
 A trigger while the recorder is frozen, or after the first trigger since the
 last arm, is ignored. An arm while recording restarts the recorder at
 address 0. A write to HISTORY_CMD while the core is in reset is dropped and
-sets rejected.
+sets rejected. A command in flight when a core reset begins is lost: busy
+falls and rejected is left as it was.
 
 A loss of lock and a command with the same stamp are taken in this order:
 the loss of lock, the arm, the trigger. A trigger takes HISTORY.post from
@@ -559,8 +563,9 @@ Collisions
      - the core either loads the whole transfer or nothing; its running
        configuration is never mixed
    * - core reset during an apply
-     - the transfer is dropped; after the reset the core asks for
-       configuration, and the ring side applies the shadows again
+     - the transfer and a queued apply are dropped; after the reset the
+       core asks for configuration, and the ring side applies the shadows
+       again
    * - both resets, released in either order
      - the core starts after one automatic apply of the shadows
    * - register write and read in successive slots
@@ -595,7 +600,10 @@ Resets
        Step counting then starts at 0. The ring side sees the core leave
        reset up to four ``ring_clk`` cycles after ``rst_n`` rises, and until
        then treats writes to APPLY, HISTORY_CMD and FETCH as made while the
-       core is in reset.
+       core is in reset. History commands and fetches that reach the core
+       after the ring side has seen the release, and before the automatic
+       apply has landed, are served under the reset configuration, at
+       stamp 0.
        In release 1.1 the core's squelch returns to 0 and the carried
        ``locked`` registers to not locked; the automatic apply then loads
        squelch from the shadow with every other field.
@@ -606,3 +614,25 @@ Resets
        until the next apply.
    * - both
      - Either may be released first.
+
+A reset pin may fall at any moment of its clock's cycle. Releases 1.5.1
+and 1.6.1 take it into every memory enable, and into every select of a
+register that the reset does not clear, only through a register, so each
+such register takes a reset whole at one edge. What a testbench sees of
+that:
+
+- The history memory keeps its contents through a core reset. When the
+  core reset's first ``clk`` edge ends a step at which the recorder takes
+  a record, that record is written at hp before hp and rc restart. In
+  release 1.6.1 this happens only when ``rst_n`` fell less than half a
+  ``clk`` period before that edge. Earlier releases drop the record.
+- The ring side acts on a core reset from the ``ring_clk`` edge after
+  the one at which it registers it. From then on APPLY reads
+  core_in_reset 1 with busy and queued 0. A write to APPLY, HISTORY_CMD or
+  FETCH at the edge before is taken as in normal operation and then cut by
+  the reset: the apply is dropped, the command is lost, and the fetch
+  completes with core_in_reset. In earlier releases one read of APPLY, at
+  the edge at which the reset is first seen, can show busy or queued with
+  core_in_reset.
+- A history command that the core takes at the ``clk`` edge at which a
+  ring reset arrives acts whole or not at all.

@@ -397,9 +397,10 @@ Datapath registers have no reset.
 
 **Core reset alone** (``rst_n``). The PLL, pointers, counters, history control
 and the core's copy of the configuration return to their reset values, and
-``adv_q`` is forced low. When the reset ends, the core asks for configuration
-with a level ("configuration needed") that crosses to the ring, and stays in
-its reset state (``adv_q`` low, ``sym_out`` zero) until an apply from the
+``adv_q`` is forced low. At the reset's first ``clk`` edge the core raises a
+level ("configuration needed") that crosses to the ring, and holds it until
+a configuration has landed. When the reset ends, the core stays in its
+reset state (``adv_q`` low, ``sym_out`` zero) until an apply from the
 shadow registers has landed. Steps are counted from that point. The delay
 macros keep their contents, but the written-word check makes every read
 invalid until it has been rewritten, and the history macro keeps its
@@ -2438,3 +2439,67 @@ Targets
      - 1.3's views
      - GDS, LEF, Liberty at SS and FF in both modes, netlist, SPEF and
        SDC; eight copies placed and routed to from the LEF
+
+Releases 1.5.1 and 1.6.1: resets between clock edges
+====================================================
+
+A reset pin falls at any moment of its clock's cycle, and the synchronizer
+passes the assertion on at once, so ``rst`` in the core and
+``core_down``, ``link_fault`` and ``link_reset`` in the ring change between
+two edges. That is harmless where they clear a register, since the
+register is reset at the next edge whatever it took at this one. It is not
+harmless where they enable or select storage that the reset does not
+clear. Up to release 1.6 the history memory's enables took ``!rst``
+through logic, so a reset close to an edge could change them inside the
+memory's setup and hold window and leave one word neither old nor new.
+In the ring, ``link_reset`` chose between loading and holding the fetch
+status and data, the transfer registers and the APPLY count, each of which
+a core reset does not clear, so near an edge those registers could take a
+mix of both. In the core, a ring reset cleared the two halves of a history
+command in two registers that could disagree.
+
+Releases 1.5.1 and 1.6.1 take a reset into such enables and selects only
+through a register:
+
+- The history memory's write enable is ``adv_q && acc_run && !frozen``
+  (and the decimation count at 0). ``adv_q`` is forced low at the edge
+  after the reset's first, so the record of the step that ends at that
+  first edge is still written, and nothing after it. The reset's first
+  edge may find the registers that a write reads partly reset, so release
+  1.6.1 also holds the write off while ``rst_late``, ``rst`` taken at the
+  falling ``clk`` edge, is high: a write at a rising edge goes ahead only
+  if ``rst`` was low half a period before it. Its record at the reset's
+  first edge is then written only for a reset that falls in the last half
+  period before that edge.
+- Every reader of the link reset in the ring takes ``link_closed``
+  instead. In release 1.6.1 that is ``link_hold``, the register that
+  already holds ``link_fault`` for a cycle. In release 1.5.1 it is
+  ``link_hold`` or the ring's own reset, because 1.4's logic, which the
+  metal-only change keeps, lets the link reset stand in for the ring
+  reset wherever both clear a register. ``link_reset`` itself goes only
+  to the core, whose end it closes at once. APPLY shows core_in_reset as
+  ``core_down && link_closed``, and busy and queued masked by
+  ``!link_closed``, so that they never read 1 together.
+- The core clears the history command's two halves through ``link_up``, a
+  register that holds the link's state from the edge before, so a command
+  taken at the edge at which a ring reset arrives acts whole or not at all.
+
+The reference model writes the record of a step that a reset ends
+(``core_reset`` with ``ends_step``), and the case generator sets it for
+every reset that the bench asserts in an enabled cycle (0.3 period before
+its closing edge, which is in the second half, so that both releases
+write). Release 1.5.1 is, like 1.5, a metal-only change of release 1.4's
+layout on its spare cells: the mend adds twelve spare cells and 17 moved
+pins to 1.5's change, and 1.4's clock tree stays as it is, so 1.5.1 has
+no falling-edge copy of the reset. In 1.5.1 a reset that reaches the
+recorder's registers unevenly at its first edge (``adv_q`` and ``acc_run``
+late, hp or a field of the record early) can still let the edge after
+write a partly reset record, or write at a partly reset address; the
+memory's pins never move between edges. A ring reset in 1.5.1 still
+reaches the transfer registers' load enable between two edges, as in 1.5,
+so its first edge may leave them mixed. The core never loads them then:
+its end closes at once with the link reset, and opens again only after
+the request toggles are cleared, and the next apply loads the transfer
+registers anew. Release 1.6.1 is a new layout of 1.6's patched RTL in
+1.6's outline, with 1.6's floorplan, grid and flow. The targets are those
+of 1.5 and 1.6.
