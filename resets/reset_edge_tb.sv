@@ -18,6 +18,7 @@ module pnc_reset_edge_tb;
   localparam int SCENARIO_A = 0;
   localparam int SCENARIO_B = 1;
   localparam int SCENARIO_C = 2;
+  localparam int SCENARIO_D = 3;
 
   localparam int HISTORY_PINS = 0;
   localparam int RING_SELECTS = 1;
@@ -103,19 +104,20 @@ module pnc_reset_edge_tb;
   end
 
   // Bookkeeping
-  string scenario_title [3] = '{
+  string scenario_title [4] = '{
     "A, core reset while recording",
     "B, core reset with ring traffic",
-    "C, ring reset during a history command"
+    "C, ring reset during a history command",
+    "D, core reset seen as an apply is acknowledged"
   };
   string group_title [3] = '{"history pins", "ring selects", "command pair"};
 
   bit    watching = 1'b0;
   int    scenario = SCENARIO_A;
   string case_name = "bring-up";
-  int    changes [3][3];
-  int    cases_run [3];
-  int    cases_missed [3];
+  int    changes [4][3];
+  int    cases_run [4];
+  int    cases_missed [4];
   int    edge_changes [3];
   int    probe_moves [string];
   int    falling_edge_changes = 0;
@@ -162,12 +164,16 @@ module pnc_reset_edge_tb;
   logic       apply_count_enable;
   logic [1:0] command_pair_next;
 
+  logic       ring_side_closed;
+
 `ifdef LINK_SELECTS_COMBINATIONAL
+  assign ring_side_closed = dut.u_ring.link_reset;
   assign fetch_branch = dut.u_ring.fetch_busy && dut.u_ring.link_reset;
   assign fetch_write_status = dut.u_ring.fetch_accept && dut.u_ring.link_reset;
   assign apply_count_enable = dut.u_ring.apply_done && !dut.u_ring.link_reset;
   assign command_pair_next = {2{!dut.u_ctrl.link_down && dut.u_ctrl.command_pending}} & dut.u_ctrl.xfer_command;
 `else
+  assign ring_side_closed = dut.u_ring.link_closed;
   assign fetch_branch = dut.u_ring.fetch_busy && dut.u_ring.link_closed;
   assign fetch_write_status = dut.u_ring.fetch_accept && dut.u_ring.link_closed;
   assign apply_count_enable = dut.u_ring.apply_done && !dut.u_ring.link_closed;
@@ -223,7 +229,7 @@ module pnc_reset_edge_tb;
     bit failed;
     failed = abort_reason != "";
     if (failed) $display("RESET EDGE FAIL: %s, %s: %s", scenario_title[scenario], case_name, abort_reason);
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < 4; s++) begin
       int total;
       total = changes[s][HISTORY_PINS] + changes[s][RING_SELECTS] + changes[s][COMMAND_PAIR];
       $display("reset-edge %s: %0d cases, %0d missed their condition; changes between edges: %s %0d, %s %0d, %s %0d",
@@ -464,6 +470,38 @@ module pnc_reset_edge_tb;
     wait_idle(ADDR_HISTORY_CMD);
   endtask
 
+  // D: the acknowledge of an apply reaches the ring side at the edge at
+  // which it first takes the core reset; the channel is closed there, so
+  // the APPLY count must not take it
+  task automatic core_reset_at_acknowledge(input real phase);
+    bit         reached;
+    logic [7:0] count;
+    start_case(SCENARIO_D, $sformatf("rst_n at %.1f of the ring period", phase));
+    ring_write(ADDR_APPLY, 32'h0);
+    reached = 1'b0;
+    for (int cycle = 0; cycle < 40 && !reached; cycle++) begin
+      @(posedge ring_clk);
+      #0.001;
+      reached = dut.u_ring.apply_busy && dut.u_ring.u_sync_apply_ack.stage[0] !== dut.u_ring.apply_ack_sync;
+    end
+    count = dut.u_ring.apply_count;
+    #(phase * RING_PERIOD - 0.001);
+    rst_n = 1'b0;
+    @(posedge ring_clk);
+    #0.001;
+    if (!reached || !(dut.u_ring.apply_done && ring_side_closed)) begin
+      missed("the acknowledge did not arrive as the ring side took the reset");
+    end
+    repeat (3) @(posedge ring_clk);
+    #0.001;
+    if (dut.u_ring.apply_count !== count) begin
+      changes[SCENARIO_D][RING_SELECTS]++;
+      report($sformatf("%s, %s: the APPLY count took the acknowledge, %0d to %0d", scenario_title[SCENARIO_D],
+                       case_name, count, dut.u_ring.apply_count));
+    end
+    release_core_reset();
+  endtask
+
   // Sequence
   initial begin : scenarios
     static real clk_phases [4] = '{0.1, 0.3, 0.6, 0.9};
@@ -493,6 +531,10 @@ module pnc_reset_edge_tb;
     @(negedge clk);
     adv_en = 1'b1;
     foreach (command_phases[p]) ring_reset_command(command_phases[p]);
+
+    @(negedge clk);
+    adv_en = 1'b0;
+    foreach (ring_phases[p]) core_reset_at_acknowledge(ring_phases[p]);
 
     finish_run("");
   end
