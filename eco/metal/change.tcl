@@ -22,9 +22,11 @@
 # ring's own reset (_08118_), which leaves link_reset to the core. 1.4's
 # logic stands in for the ring reset by link_reset wherever both clear a
 # register, so the ring reset must stay in what replaces it. APPLY's
-# status bits take link_closed through their read terms, and the command
-# halves' next values take link_up, a spare flop holding the link's state
-# (_39730_) from the edge before.
+# status bits take link_closed through their read terms. The command
+# halves' and the acknowledge's next values take link_up, a spare flop
+# holding the link's state (_39730_) from the edge before, and the
+# acknowledge's toggle is built anew without link_down in slice 3's
+# nearest group.
 # Only nets without wiring on V4 and up lose a pin, so that they can be
 # routed again whole on M2 to M4.
 
@@ -90,14 +92,18 @@ set metal_change {
   north_0_mux0   B1  _38194_                {ring_out_data[0] next, 1.4}
   north_0_mux0   Y   eco15_id_bit           {ring_out_data[0] next}
 
-  north_2_nand2  A   _06792_                {acc_run}
-  north_2_nand2  B   net749                 {adv_q}
+  north_2_nand2  A   net749                 {adv_q}
+  north_2_nand2  B   _06792_                {acc_run}
   north_2_nand2  Y   eco15_run_step_n       {}
-  north_2_nor2   A   eco15_run_step_n       {}
-  north_2_nor2   B   _39759_                {frozen}
+  north_2_inv1   A   _05944_                {not frozen}
+  north_2_inv1   Y   eco15_frozen           {frozen}
+  north_2_nor2   A   eco15_frozen           {}
+  north_2_nor2   B   eco15_run_step_n       {}
   north_2_nor2   Y   eco15_record_step      {record step, without the core reset}
 
-  north_0_flop0  D   _39730_                {link open}
+  north_0_buf0   A   _39730_                {link open}
+  north_0_buf0   Y   eco15_link_open_late   {}
+  north_0_flop0  D   eco15_link_open_late   {link open, after a buffer for hold in shift}
   north_0_inv1   A   spare_north_0_flop0_scan  {not link_up}
   north_0_inv1   Y   eco15_link_up          {link_up}
   north_0_nand2  A   _39769_                {request and acknowledge differ}
@@ -109,22 +115,35 @@ set metal_change {
   north_0_ao0    A1  _39706_                {xfer_command[1]}
   north_0_ao0    A2  eco15_command_ok       {}
   north_0_ao0    Y   eco15_arm_next         {history_arm next}
-  north_2_ao0    A1  _39704_                {xfer_command[0]}
-  north_2_ao0    A2  eco15_command_ok       {}
-  north_2_ao0    Y   eco15_trigger_next     {history_trigger next}
+  slice_3_2_mux0 A1  _39704_                {xfer_command[0]}
+  slice_3_2_mux0 A2  eco15_command_ok       {}
+  slice_3_2_mux0 B1  spare_slice_3_2_tielo  {}
+  slice_3_2_mux0 B2  spare_slice_3_2_tielo  {}
+  slice_3_2_mux0 Y   eco15_trigger_next     {history_trigger next}
+
+  slice_3_2_ao0  A1  _39708_                {command_ack}
+  slice_3_2_ao0  A2  _05963_                {not command_take}
+  slice_3_2_ao0  B1  _05955_                {not command_ack}
+  slice_3_2_ao0  B2  _39779_                {command_take}
+  slice_3_2_ao0  Y   eco15_ack_toggle       {acknowledge, toggled by a take}
+  slice_3_2_inv0 A   eco15_ack_toggle       {}
+  slice_3_2_inv0 Y   eco15_ack_toggle_n     {}
+  slice_3_2_nor0 A   eco15_ack_toggle_n     {}
+  slice_3_2_nor0 B   spare_north_0_flop0_scan  {not link_up}
+  slice_3_2_nor0 Y   eco15_ack_next         {command_ack next}
 
   north_0_nor2   A   _13765_                {link_hold}
   north_0_nor2   B   _08118_                {ring_rst}
   north_0_nor2   Y   eco15_link_open        {not link_closed}
-  north_2_inv0   A   eco15_link_open        {}
-  north_2_inv0   Y   eco15_link_closed      {link_closed}
+  slice_3_2_inv1 A   eco15_link_open        {}
+  slice_3_2_inv1 Y   eco15_link_closed      {link_closed}
 
   north_0_nand1  A   _25707_                {apply_queued}
   north_0_nand1  B   net558                 {not link_closed, once moved}
   north_0_nand1  Y   eco15_shown_queued_n   {APPLY bit 1, inverted}
-  north_2_nor1   A   _38258_                {no APPLY status read}
-  north_2_nor1   B   net558                 {not link_closed}
-  north_2_nor1   Y   eco15_apply_read_hold  {APPLY status read, link closed}
+  slice_3_2_nor1 A   _38258_                {no APPLY status read}
+  slice_3_2_nor1 B   net558                 {not link_closed}
+  slice_3_2_nor1 Y   eco15_apply_read_hold  {APPLY status read, link closed}
 }
 
 # Sinks moved from 1.4's nets to the change's
@@ -146,7 +165,8 @@ set metal_sinks {
   _69305_                              B1  net558
   {u_ctrl.history_arm$_SDFF_PP0_}      D   eco15_arm_next
   {u_ctrl.history_trigger$_SDFF_PP0_}  D   eco15_trigger_next
-  _67753_                              B3  net558
+  {u_ctrl.command_ack$_SDFF_PP0_}      D   eco15_ack_next
+  _67753_                              B2  net558
   _67779_                              B1  eco15_shown_queued_n
   _67813_                              B2  eco15_apply_read_hold
 }
