@@ -13,3 +13,8 @@ foreach name $memory_masters {
 set fast_libs [lmap lib $libs { string map {_SS_ _FF_} $lib }]
 set func_sdc short/constraints/func.sdc
 set shift_sdc short/constraints/shift.sdc
+
+# Release 1.6.1's history takes the core reset at the falling clk edge as
+# well (rst_late); that flop has no scan twin and stays out of the chains
+# with the synchronizers
+set unscanned_flops {u_history.rst_late*}

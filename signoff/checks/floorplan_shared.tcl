@@ -122,7 +122,9 @@ proc check_chains {block chain_tolerance} {
     figure "chain $index" "[llength $flops] flops on [dict keys $clocks], inverting: $parity"
   }
 
-  # Every scan flop in one chain, every other flop a synchronizer
+  # Every scan flop in one chain, every other flop a synchronizer or one
+  # that the release's settings keep out of the chains by name
+  set kept_out [expr {[info exists ::unscanned_flops] ? $::unscanned_flops : {}}]
   set scan_flops 0
   set plain_flops 0
   set unchained {}
@@ -136,13 +138,13 @@ proc check_chains {block chain_tolerance} {
       if {![dict exists $chained $name]} {
         lappend unchained $name
       }
-    } elseif {[matches_any $name $sync_flops]} {
+    } elseif {[matches_any $name $sync_flops] || [matches_any $name $kept_out]} {
       incr plain_flops
     } else {
       lappend unscanned "$name ([$master getName])"
     }
   }
-  figure "scan flops, synchronizer flops" "$scan_flops, $plain_flops"
+  figure "scan flops, flops kept out" "$scan_flops, $plain_flops"
   if {[llength $unchained]} {
     fault "[llength $unchained] scan flops are in no chain, such as [lindex $unchained 0]"
   }
