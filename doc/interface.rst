@@ -631,8 +631,9 @@ that:
   core_in_reset 1 with busy and queued 0. A write to APPLY, HISTORY_CMD or
   FETCH at the edge before is taken as in normal operation and then cut by
   the reset: the apply is dropped, the command is lost, and the fetch
-  completes with core_in_reset. In earlier releases one read of APPLY, at
-  the edge at which the reset is first seen, can show busy or queued with
-  core_in_reset.
+  completes with core_in_reset. An apply's acknowledge that arrives at the
+  edge from which APPLY reads core_in_reset is not counted. In earlier
+  releases one read of APPLY, at the edge at which the reset is first
+  seen, can show busy or queued with core_in_reset.
 - A history command that the core takes at the ``clk`` edge at which a
   ring reset arrives acts whole or not at all.

@@ -2471,25 +2471,29 @@ through a register:
   if ``rst`` was low half a period before it. Its record at the reset's
   first edge is then written only for a reset that falls in the last half
   period before that edge.
-- Every reader of the link reset in the ring takes ``link_closed``
-  instead. In release 1.6.1 that is ``link_hold``, the register that
-  already holds ``link_fault`` for a cycle. In release 1.5.1 it is
-  ``link_hold`` or the ring's own reset, because 1.4's logic, which the
-  metal-only change keeps, lets the link reset stand in for the ring
-  reset wherever both clear a register. ``link_reset`` itself goes only
-  to the core, whose end it closes at once. APPLY shows core_in_reset as
-  ``core_down && link_closed``, and busy and queued masked by
-  ``!link_closed``, so that they never read 1 together.
-- The core clears the history command's two halves through ``link_up``, a
-  register that holds the link's state from the edge before, so a command
-  taken at the edge at which a ring reset arrives acts whole or not at all.
+- The ring side's link reset takes the core reset through ``link_hold``
+  alone, the register that already holds ``link_fault`` for a cycle, and
+  no longer through ``link_fault`` itself. In release 1.6.1 the link reset
+  is ``link_hold``. In release 1.5.1 it is ``link_hold`` or the ring's own
+  reset, because 1.4's logic, which the metal-only change keeps, lets the
+  link reset stand in for the ring reset wherever both clear a register.
+  APPLY shows core_in_reset as ``core_down && link_reset``, and busy and
+  queued masked by ``!link_reset``, so that they never read 1 together.
+- The core's history command channel sees ``link_down`` rise only in
+  ``command_take``. The acknowledge and the command's two halves are
+  cleared through ``link_up``, a register that holds the link's state from
+  the edge before, so a command taken at the edge at which a ring reset
+  arrives acts whole or not at all, and the acknowledge, cleared one edge
+  later than before, never leaves a served request pending.
+- In release 1.6.1 ``rst_late`` has no scan twin and stays out of the
+  chains with the synchronizers' flops.
 
 The reference model writes the record of a step that a reset ends
 (``core_reset`` with ``ends_step``), and the case generator sets it for
 every reset that the bench asserts in an enabled cycle (0.3 period before
 its closing edge, which is in the second half, so that both releases
 write). Release 1.5.1 is, like 1.5, a metal-only change of release 1.4's
-layout on its spare cells: the mend adds twelve spare cells and 17 moved
+layout on its spare cells: the mend adds sixteen spare cells and 18 moved
 pins to 1.5's change, and 1.4's clock tree stays as it is, so 1.5.1 has
 no falling-edge copy of the reset. In 1.5.1 a reset that reaches the
 recorder's registers unevenly at its first edge (``adv_q`` and ``acc_run``

@@ -173,10 +173,10 @@ module pnc_reset_edge_tb;
   assign apply_count_enable = dut.u_ring.apply_done && !dut.u_ring.link_reset;
   assign command_pair_next = {2{!dut.u_ctrl.link_down && dut.u_ctrl.command_pending}} & dut.u_ctrl.xfer_command;
 `else
-  assign ring_side_closed = dut.u_ring.link_closed;
-  assign fetch_branch = dut.u_ring.fetch_busy && dut.u_ring.link_closed;
-  assign fetch_write_status = dut.u_ring.fetch_accept && dut.u_ring.link_closed;
-  assign apply_count_enable = dut.u_ring.apply_done && !dut.u_ring.link_closed;
+  assign ring_side_closed = dut.u_ring.link_reset;
+  assign fetch_branch = dut.u_ring.fetch_busy && dut.u_ring.link_reset;
+  assign fetch_write_status = dut.u_ring.fetch_accept && dut.u_ring.link_reset;
+  assign apply_count_enable = dut.u_ring.apply_done && !dut.u_ring.link_reset;
   assign command_pair_next = {2{dut.u_ctrl.link_up && dut.u_ctrl.command_pending}} & dut.u_ctrl.xfer_command;
 `endif
 

@@ -38,3 +38,43 @@ set region_units {
 
 # Share of a unit's cells that must lie in its region
 set region_share 0.90
+
+# A cell whose every net is wider than the vote takes (16 pins) joins no
+# unit, and the detailed placer keeps such cells in the rows under the
+# tone path. On release 1.6.1's netlist that exiled an inverter of the
+# PLL's lock detector to the south edge, 85 um from its register, which
+# followed it and stretched its clock gate's leaves. Such a cell takes the
+# unit of most of its drivers instead.
+if {[info commands unit_membership_by_vote] eq ""} {
+  rename unit_membership unit_membership_by_vote
+}
+proc unit_membership {block} {
+  set unit_of [unit_membership_by_vote $block]
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $unit_of $name] || ![is_placeable $inst] || [[$inst getMaster] isBlock]} continue
+    set votes [dict create]
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[$net getSigType] eq "CLOCK" && [$iterm isOutputSignal]} {
+        set clock 1
+      }
+      if {[$net getSigType] ne "SIGNAL" || [$iterm isOutputSignal]} continue
+      foreach pin [$net getITerms] {
+        set driver [[$pin getInst] getName]
+        if {[$pin isOutputSignal] && [dict exists $unit_of $driver]} {
+          dict incr votes [dict get $unit_of $driver]
+        }
+      }
+    }
+    if {$clock || ![dict size $votes]} continue
+    set ranked [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 $votes]]
+    dict set unit_of $name [lindex $ranked 0]
+    incr added
+  }
+  puts "Membership: $added more cells by their drivers"
+  return $unit_of
+}
