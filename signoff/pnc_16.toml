@@ -73,20 +73,20 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_ctrl.u_sync_reset.stage"]
 modes = ["func"]
-reason = "core reset pin, released through the three-stage core reset synchronizer"
+reason = "core reset pin, released through the three-stage core reset synchronizer; past it the reset reaches registers only as their synchronous reset, and no memory enable or select of a register that it does not clear, the history memory's enables also waiting for its copy taken at the falling clk edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring.u_sync_reset.stage"]
 modes = ["func"]
-reason = "ring reset pin, released through the two-stage ring reset synchronizer"
+reason = "ring reset pin, released through the two-stage ring reset synchronizer; past it the reset reaches registers only as their synchronous reset, and the ring's channels only through the registered link_hold"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_ctrl.u_sync_reset.stage[2]", "u_ring.link_hold", "u_ring.u_sync_core_reset.stage[1]", "u_ring.u_sync_reset.stage[1]"]
+from = ["u_ctrl.u_sync_reset.stage[2]", "u_ring.link_hold"]
 modes = ["func"]
-reason = "each domain's reset sent to the other side, where it clears a local reset synchronizer that closes that side's channel ends"
+reason = "each domain's reset sent to the other side, where it clears a local reset synchronizer; that side's channel registers take it whole at one edge, the ring side through the registered link_hold and the core's command pair through the registered link_up"
 
 
 # Hand-off views of release 1.6

@@ -17,15 +17,16 @@
 # Release 1.5.1 adds the reset mend. The history memory's write enable
 # takes a record step of its own, without the core reset (net3691); 1.4's
 # AND keeps feeding the recorder's state, where the reset wins anyway.
-# Every ring-side reader of link_reset (_13766_, and _13767_ by way of
-# rebuffer558's inverter) moves to link_closed, link_hold (_13765_) or the
-# ring's own reset (_08118_), which leaves link_reset to the core. 1.4's
-# logic stands in for the ring reset by link_reset wherever both clear a
-# register, so the ring reset must stay in what replaces it. APPLY's
-# status bits take link_closed through their read terms. The command
-# halves' and the acknowledge's next values take link_up, a spare flop
-# holding the link's state (_39730_) from the edge before, and the
-# acknowledge's toggle is built anew without link_down in slice 3's
+# The ring's link reset (_46817_) takes the ring's own reset in place of
+# link_fault, so that a core reset reaches it only through link_hold; the
+# ring reset comes from its strong inverter (_38464_) through a spare, as
+# loading the synchronizer's select (_08118_) put 150 ps between the
+# hand-off model of ring_rst_n in shift mode and flat timing. core_down
+# still reaches link_hold and the request toggles' clear. APPLY's status
+# bits take the link reset through their read terms.
+# The command halves' and the acknowledge's next values take link_up, a
+# spare flop holding the link's state (_39730_) from the edge before, and
+# the acknowledge's toggle is built anew without link_down in slice 3's
 # nearest group.
 # Only nets without wiring on V4 and up lose a pin, so that they can be
 # routed again whole on M2 to M4.
@@ -132,18 +133,15 @@ set metal_change {
   slice_3_2_nor0 B   spare_north_0_flop0_scan  {not link_up}
   slice_3_2_nor0 Y   eco15_ack_next         {command_ack next}
 
-  north_0_nor2   A   _13765_                {link_hold}
-  north_0_nor2   B   _08118_                {ring_rst}
-  north_0_nor2   Y   eco15_link_open        {not link_closed}
-  slice_3_2_inv1 A   eco15_link_open        {}
-  slice_3_2_inv1 Y   eco15_link_closed      {link_closed}
+  slice_3_2_inv1 A   _38464_                {not ring_rst, from its strong inverter}
+  slice_3_2_inv1 Y   eco15_ring_rst         {ring_rst, for the link reset}
 
   north_0_nand1  A   _25707_                {apply_queued}
-  north_0_nand1  B   net558                 {not link_closed, once moved}
+  north_0_nand1  B   net558                 {not link_reset}
   north_0_nand1  Y   eco15_shown_queued_n   {APPLY bit 1, inverted}
   slice_3_2_nor1 A   _38258_                {no APPLY status read}
-  slice_3_2_nor1 B   net558                 {not link_closed}
-  slice_3_2_nor1 Y   eco15_apply_read_hold  {APPLY status read, link closed}
+  slice_3_2_nor1 B   net558                 {not link_reset}
+  slice_3_2_nor1 Y   eco15_apply_read_hold  {APPLY status read, link reset}
 }
 
 # Sinks moved from 1.4's nets to the change's
@@ -152,17 +150,7 @@ set metal_sinks {
   {u_ring.ring_out_data\[0\]$_DFF_P_}  D   eco15_id_bit
 
   _40783_                              A   eco15_record_step
-  _57360_                              B   eco15_link_closed
-  _68257_                              A   eco15_link_closed
-  _68938_                              B   eco15_link_closed
-  _69306_                              B   eco15_link_closed
-  _69313_                              B   eco15_link_closed
-  _69314_                              B2  eco15_link_closed
-  rebuffer558                          A   eco15_link_closed
-  _69273_                              D   net558
-  _69301_                              A   net558
-  _69305_                              A1  net558
-  _69305_                              B1  net558
+  _46817_                              A   eco15_ring_rst
   {u_ctrl.history_arm$_SDFF_PP0_}      D   eco15_arm_next
   {u_ctrl.history_trigger$_SDFF_PP0_}  D   eco15_trigger_next
   {u_ctrl.command_ack$_SDFF_PP0_}      D   eco15_ack_next

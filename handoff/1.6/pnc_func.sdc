@@ -63,8 +63,8 @@ set_max_delay -ignore_clock_latency $ring_period -from [get_clocks clk] -to [uni
 set_false_path -hold -from [get_clocks clk] -to [unit_registers u_ring]
 
 # Port budgets count from the mean clock arrival at the port registers
-set core [list -clock clk -reference_pin [get_pins {u_slice[2].u_lane1.i_sin[3]$_DFF_P_/CLK}]]
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.fetch_data[10]$_SDFFE_PP0P_/CLK}]]
+set core [list -clock clk -reference_pin [get_pins {u_slice[3].u_lane3.real_sum[1]$_DFF_P_/CLK}]]
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.ring_out_data[9]$_DFF_P_/CLK}]]
 set core_share [expr {0.4 * 888.889}]
 set ring_share [expr {0.4 * 5000}]
 
@@ -99,9 +99,15 @@ set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
 # Each reset is released through a synchronizer in its own domain. With
 # test_mode at 0 the synchronizer's select passes only its last stage, so a
-# reset pin reaches nothing but the clears of its own synchronizer. That
+# reset pin's timed path ends at the clears of its own synchronizer. That
 # path is bounded by one period of the domain, and removal is left to the
-# synchronizer, so it gets no hold check.
+# synchronizer, so it gets no hold check. The assertion goes on through the
+# stages' clear-to-output arc, which is not timed, and arrives between two
+# edges: at the synchronous resets of the domain's registers, which take it
+# at the next edge, and at the other domain's synchronizer.
+# The history memory's enables and the channels' selects take it through
+# registers (rst_late, link_hold, link_up), so no memory pin and no select
+# of a register that the reset does not clear moves between two edges.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_cells u_ctrl.u_sync_reset.stage*]
 set_false_path -hold -from [get_ports rst_n] -to [get_cells u_ctrl.u_sync_reset.stage*]
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n] -to [get_cells u_ring.u_sync_reset.stage*]

@@ -51,9 +51,15 @@ set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
 # Each reset is released through a synchronizer in its own domain. With
 # test_mode at 0 the synchronizer's select passes only its last stage, so a
-# reset pin reaches nothing but the clears of its own synchronizer. That
+# reset pin's timed path ends at the clears of its own synchronizer. That
 # path is bounded by one period of the domain, and removal is left to the
-# synchronizer, so it gets no hold check.
+# synchronizer, so it gets no hold check. The assertion goes on through the
+# stages' clear-to-output arc, which is not timed, and arrives between two
+# edges: at the synchronous resets of the domain's registers, which take it
+# at the next edge, and at the other domain's synchronizer.
+# The history memory's enables and the channels' selects take it through
+# registers (rst_late, link_hold, link_up), so no memory pin and no select
+# of a register that the reset does not clear moves between two edges.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_cells u_ctrl.u_sync_reset.stage*]
 set_false_path -hold -from [get_ports rst_n] -to [get_cells u_ctrl.u_sync_reset.stage*]
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n] -to [get_cells u_ring.u_sync_reset.stage*]
