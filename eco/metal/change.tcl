@@ -19,10 +19,9 @@
 # AND keeps feeding the recorder's state, where the reset wins anyway.
 # The ring's link reset (_46817_) takes the ring's own reset in place of
 # link_fault, so that a core reset reaches it only through link_hold; the
-# ring reset comes from its strong inverter (_38464_) through a spare, as
-# loading the synchronizer's select (_08118_) put 150 ps between the
-# hand-off model of ring_rst_n in shift mode and flat timing. core_down
-# still reaches link_hold and the request toggles' clear. APPLY's status
+# ring reset comes from its strong inverter (_38464_) through a spare, so
+# that the synchronizer's select (_08118_) drives no more than in 1.4.
+# core_down still reaches link_hold and the request toggles' clear. APPLY's status
 # bits take the link reset through their read terms.
 # The command halves' and the acknowledge's next values take link_up, a
 # spare flop holding the link's state (_39730_) from the edge before, and
