@@ -858,3 +858,29 @@ The base layers hold 406 spare cells in 29 groups, as in release 1.4:
 3 in the north region, named and built as 1.4's. The spare flops have D
 tied low, sit on their region's ungated ``clk`` leaf and are counted in
 the chain lengths above.
+
+Releases 1.5.1 and 1.6.1
+========================
+
+Releases 1.5.1 and 1.6.1 are 1.5 and 1.6 with the reset mend (design
+specification, Releases 1.5.1 and 1.6.1). For the hub they are drop-ins
+for 1.5 and 1.6: the outline, pins, ports, clocks, modes, port budgets
+and power pins are unchanged, and 1.5.1 keeps 1.4's base layers and every
+mask from V4 up, as 1.5 does. The text views are rebuilt in
+``handoff/1.5/`` and ``handoff/1.6/``.
+
+What changes for the hub:
+
+- Firmware that reads APPLY while a core reset begins sees core_in_reset
+  one ``ring_clk`` cycle later than before, with busy and queued at 0
+  from then on, and a history command or fetch written in the cycle
+  before is accepted and then cut by the reset, as the interface
+  description says (Resets).
+- A core reset in the second half of a ``clk`` cycle that ends a
+  recording step keeps that step's record in the history memory.
+- Release 1.5.1's Liberty views are its own and match flat timing within
+  0.07 ps at every port (own check, run r50).
+- Release 1.6.1's timing views are its own, from a new layout: ``clk``
+  reaches the registers in 198.3 to 212.1 ps at SS (skew 13.8 ps) and
+  ``ring_clk`` in 97.6 to 99.8 ps (own clock tree check, run r51), so the
+  hub balances its tree to 1.6.1's Liberty views.

@@ -2493,7 +2493,7 @@ The reference model writes the record of a step that a reset ends
 every reset that the bench asserts in an enabled cycle (0.3 period before
 its closing edge, which is in the second half, so that both releases
 write). Release 1.5.1 is, like 1.5, a metal-only change of release 1.4's
-layout on its spare cells: the mend adds sixteen spare cells and 18 moved
+layout on its spare cells: the mend adds sixteen spare cells and eight moved
 pins to 1.5's change, and 1.4's clock tree stays as it is, so 1.5.1 has
 no falling-edge copy of the reset. In 1.5.1 a reset that reaches the
 recorder's registers unevenly at its first edge (``adv_q`` and ``acc_run``

@@ -60,6 +60,9 @@ which ``make metal`` builds first from the committed files.
 Built files
 ===========
 
+The same folders now build release 1.5.1 (its own release notes give its
+sums); release 1.5's files below are built from tag ``v1.5``.
+
 The built files are not kept in the repository. Built at 8 threads from
 commit 61461d7's scripts (runs r36 and r39), release 1.5's have these
 SHA-256 sums. The SPEF is run r39's: the final database now keeps 1.4's

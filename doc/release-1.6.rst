@@ -98,6 +98,9 @@ sign-off and own checks beside theirs.
 Built files
 ===========
 
+The same folders now build release 1.6.1 (its own release notes give its
+sums); release 1.6's files below are built from tag ``v1.6``.
+
 The built files are not kept in the repository. Built at 8 threads from
 commit e90a7ba's scripts (run r45), release 1.6's have these SHA-256
 sums. The SS and FF SPEF are one extraction, since ASAP7 has one set of
