@@ -11,14 +11,21 @@ module pnc_reset_edge_tb;
   localparam logic [1:0] OP_READ = 2'd1;
   localparam logic [1:0] OP_RESPONSE = 2'd2;
 
+  localparam logic [7:0] ADDR_DELAY = 8'h04;
+  localparam logic [7:0] ADDR_LOCK = 8'h07;
   localparam logic [7:0] ADDR_APPLY = 8'h20;
   localparam logic [7:0] ADDR_HISTORY_CMD = 8'h21;
   localparam logic [7:0] ADDR_FETCH = 8'h22;
+  localparam logic [7:0] ADDR_FETCH_DATA_LO = 8'h23;
 
+  localparam int SCENARIOS = 7;
   localparam int SCENARIO_A = 0;
   localparam int SCENARIO_B = 1;
   localparam int SCENARIO_C = 2;
   localparam int SCENARIO_D = 3;
+  localparam int SCENARIO_E = 4;
+  localparam int SCENARIO_F = 5;
+  localparam int SCENARIO_G = 6;
 
   localparam int HISTORY_PINS = 0;
   localparam int RING_SELECTS = 1;
@@ -59,10 +66,17 @@ module pnc_reset_edge_tb;
 
   // Clocks
   real     clk_period = 0.0;
+  realtime clk_grid = 0.3;
   realtime clk_rise_at = 0.0;
   realtime clk_fall_at = 0.0;
+  realtime clk_next_rise = 0.0;
   realtime ring_rise_at = 0.0;
+  bit      clk_hold = 1'b0;
+  bit      clk_held = 1'b0;
 
+  // Rising edges fall at clk_grid + k * clk_period. A hold stops clk low at
+  // its next falling edge. When the hold ends, clk starts again on the grid
+  // then in force, no sooner than half a period later.
   initial begin : core_clock
     longint edges;
     if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0) begin
@@ -70,15 +84,22 @@ module pnc_reset_edge_tb;
       $fatal(1);
     end
     edges = 0;
-    #0.3;
+    #(clk_grid);
     forever begin
       clk_rise_at = $realtime;
+      clk_next_rise = clk_grid + (edges + 1) * clk_period;
       clk = 1'b1;
-      #(0.3 + (edges + 0.5) * clk_period - $realtime);
+      #(clk_grid + (edges + 0.5) * clk_period - $realtime);
       clk_fall_at = $realtime;
       clk = 1'b0;
       edges++;
-      #(0.3 + edges * clk_period - $realtime);
+      if (clk_hold) begin
+        clk_held = 1'b1;
+        wait (!clk_hold);
+        clk_held = 1'b0;
+        edges = longint'($ceil(($realtime + 0.5 * clk_period - clk_grid) / clk_period));
+      end
+      #(clk_grid + edges * clk_period - $realtime);
     end
   end
 
@@ -104,29 +125,41 @@ module pnc_reset_edge_tb;
   end
 
   // Bookkeeping
-  string scenario_title [4] = '{
+  string scenario_title [SCENARIOS] = '{
     "A, core reset while recording",
     "B, core reset with ring traffic",
     "C, ring reset during a history command",
-    "D, core reset seen as an apply is acknowledged"
+    "D, core reset seen as an apply is acknowledged",
+    "E, short core reset",
+    "F, ring reset at a status fetch",
+    "G, uneven core reset while recording"
   };
   string group_title [3] = '{"history pins", "ring selects", "command pair"};
 
   bit    watching = 1'b0;
   int    scenario = SCENARIO_A;
   string case_name = "bring-up";
-  int    changes [4][3];
-  int    cases_run [4];
-  int    cases_missed [4];
+  int    changes [SCENARIOS][3];
+  int    cases_run [SCENARIOS];
+  int    cases_missed [SCENARIOS];
+  int    checks_failed [SCENARIOS];
   int    edge_changes [3];
   int    probe_moves [string];
   int    falling_edge_changes = 0;
+  int    ring_reset_changes = 0;
+  realtime ring_reset_at = -1.0;
   int    lines_left = 40;
 
   function automatic void report(input string message);
     if (lines_left > 0) $display("RESET EDGE FAIL: %s", message);
     if (lines_left == 1) $display("RESET EDGE FAIL: further failures are only counted");
     lines_left--;
+  endfunction
+
+  // The ring reset clears every register that these select
+  function automatic bit cleared_by_ring_reset(input string probe);
+    return probe inside {"u_ring.fetch_free", "u_ring.fetch_accept", "fetch branch", "fetch write status",
+                         "APPLY count enable"};
   endfunction
 
   // A change is legal only within the window after an edge. The history pins
@@ -137,6 +170,16 @@ module pnc_reset_edge_tb;
     real     window;
     if (!watching) return;
     probe_moves[probe]++;
+
+    // Where the ring side's selects take ring_rst itself (release 1.5.1), a
+    // ring reset moves them as it is asserted. That is harmless where the
+    // ring reset also clears every register that they select, and such a
+    // change is counted apart.
+    if (group == RING_SELECTS && $realtime == ring_reset_at && cleared_by_ring_reset(probe)) begin
+      ring_reset_changes++;
+      return;
+    end
+
     if (group == RING_SELECTS) begin
       since = $realtime - ring_rise_at;
       window = EDGE_WINDOW * RING_PERIOD;
@@ -168,17 +211,18 @@ module pnc_reset_edge_tb;
 
 `ifdef LINK_SELECTS_COMBINATIONAL
   assign ring_side_closed = dut.u_ring.link_reset;
-  assign fetch_branch = dut.u_ring.fetch_busy && dut.u_ring.link_reset;
-  assign fetch_write_status = dut.u_ring.fetch_accept && dut.u_ring.link_reset;
-  assign apply_count_enable = dut.u_ring.apply_done && !dut.u_ring.link_reset;
   assign command_pair_next = {2{!dut.u_ctrl.link_down && dut.u_ctrl.command_pending}} & dut.u_ctrl.xfer_command;
-`else
+`elsif LINK_SELECTS_ON_LINK_RESET
   assign ring_side_closed = dut.u_ring.link_reset;
-  assign fetch_branch = dut.u_ring.fetch_busy && dut.u_ring.link_reset;
-  assign fetch_write_status = dut.u_ring.fetch_accept && dut.u_ring.link_reset;
-  assign apply_count_enable = dut.u_ring.apply_done && !dut.u_ring.link_reset;
+  assign command_pair_next = {2{dut.u_ctrl.link_up && dut.u_ctrl.command_pending}} & dut.u_ctrl.xfer_command;
+`else
+  assign ring_side_closed = dut.u_ring.link_reset_ring;
   assign command_pair_next = {2{dut.u_ctrl.link_up && dut.u_ctrl.command_pending}} & dut.u_ctrl.xfer_command;
 `endif
+
+  assign fetch_branch = dut.u_ring.fetch_busy && ring_side_closed;
+  assign fetch_write_status = dut.u_ring.fetch_accept && ring_side_closed;
+  assign apply_count_enable = dut.u_ring.apply_done && !ring_side_closed;
 
   string probe_names [11] = '{
     "u_history.u_sram.enable",
@@ -224,26 +268,45 @@ module pnc_reset_edge_tb;
   always @(apply_count_enable) edge_check("APPLY count enable", RING_SELECTS);
   always @(command_pair_next) edge_check("command pair", COMMAND_PAIR);
 
+  // Work done at the core end, counted at the edge that acts on it
+  int command_takes = 0;
+  int fetch_takes = 0;
+  int status_copies = 0;
+  int fetch_ack_changes = 0;
+  int lost_falls = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_ctrl.command_take === 1'b1) command_takes++;
+    if (dut.u_ctrl.fetch_start === 1'b1) begin
+      fetch_takes++;
+      if (dut.u_ctrl.fetch_kind === 3'd1) status_copies++;
+    end
+  end
+
+  always @(dut.u_ctrl.fetch_ack) fetch_ack_changes++;
+  always @(negedge dut.u_history.lost) lost_falls++;
+
   // Run end
   task automatic finish_run(input string abort_reason);
     bit failed;
     failed = abort_reason != "";
     if (failed) $display("RESET EDGE FAIL: %s, %s: %s", scenario_title[scenario], case_name, abort_reason);
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SCENARIOS; s++) begin
       int total;
       total = changes[s][HISTORY_PINS] + changes[s][RING_SELECTS] + changes[s][COMMAND_PAIR];
-      $display("reset-edge %s: %0d cases, %0d missed their condition; changes between edges: %s %0d, %s %0d, %s %0d",
-               scenario_title[s], cases_run[s], cases_missed[s],
+      $display("reset-edge %s: %0d cases, %0d missed their condition, %0d failed checks; changes between edges: %s %0d, %s %0d, %s %0d",
+               scenario_title[s], cases_run[s], cases_missed[s], checks_failed[s],
                group_title[HISTORY_PINS], changes[s][HISTORY_PINS], group_title[RING_SELECTS], changes[s][RING_SELECTS],
                group_title[COMMAND_PAIR], changes[s][COMMAND_PAIR]);
-      if (cases_run[s] == 0 || cases_missed[s] != 0 || total != 0) begin
+      if (cases_run[s] == 0 || cases_missed[s] != 0 || checks_failed[s] != 0 || total != 0) begin
         $display("RESET EDGE FAIL: scenario %s", scenario_title[s]);
         failed = 1'b1;
       end
     end
-    $display("reset-edge: changes at edges: %s %0d (%0d of them at the falling clk edge), %s %0d, %s %0d",
+    $display("reset-edge: changes at edges: %s %0d (%0d of them at the falling clk edge), %s %0d, %s %0d; ring selects as a ring reset is asserted: %0d",
              group_title[HISTORY_PINS], edge_changes[HISTORY_PINS], falling_edge_changes,
-             group_title[RING_SELECTS], edge_changes[RING_SELECTS], group_title[COMMAND_PAIR], edge_changes[COMMAND_PAIR]);
+             group_title[RING_SELECTS], edge_changes[RING_SELECTS], group_title[COMMAND_PAIR], edge_changes[COMMAND_PAIR],
+             ring_reset_changes);
 
     // Probes that never moved
     foreach (probe_names[p]) begin
@@ -261,8 +324,8 @@ module pnc_reset_edge_tb;
   endtask
 
   initial begin : watchdog
-    #20000;
-    finish_run("watchdog: the run did not end within 20 us");
+    #100000;
+    finish_run("watchdog: the run did not end within 100 us");
   end
 
   // Ring driver
@@ -351,6 +414,11 @@ module pnc_reset_edge_tb;
     wait_landed();
   endtask
 
+  task automatic assert_ring_reset();
+    ring_reset_at = $realtime;
+    ring_rst_n = 1'b0;
+  endtask
+
   task automatic release_ring_reset();
     repeat (4) @(posedge ring_clk);
     @(negedge ring_clk);
@@ -368,6 +436,12 @@ module pnc_reset_edge_tb;
     cases_missed[scenario]++;
     report($sformatf("%s, %s: not reached, %s", scenario_title[scenario], case_name, condition));
   endtask
+
+  function automatic void check(input bit passed, input string what);
+    if (passed) return;
+    checks_failed[scenario]++;
+    report($sformatf("%s, %s: %s", scenario_title[scenario], case_name, what));
+  endfunction
 
   // A: core reset while recording
   task automatic core_reset_recording(input real phase);
@@ -464,7 +538,7 @@ module pnc_reset_edge_tb;
     if (!reached || dut.u_ctrl.xfer_command !== 2'd3 || dut.u_ctrl.link_down !== 1'b0) begin
       missed("the core was not taking the command as the reset fell");
     end
-    ring_rst_n = 1'b0;
+    assert_ring_reset();
 
     release_ring_reset();
     wait_idle(ADDR_HISTORY_CMD);
@@ -494,11 +568,263 @@ module pnc_reset_edge_tb;
     end
     repeat (3) @(posedge ring_clk);
     #0.001;
-    if (dut.u_ring.apply_count !== count) begin
-      changes[SCENARIO_D][RING_SELECTS]++;
-      report($sformatf("%s, %s: the APPLY count took the acknowledge, %0d to %0d", scenario_title[SCENARIO_D],
-                       case_name, count, dut.u_ring.apply_count));
+    check(dut.u_ring.apply_count === count,
+          $sformatf("the APPLY count took the acknowledge, %0d to %0d", count, dut.u_ring.apply_count));
+    release_core_reset();
+  endtask
+
+  // Clock placement
+  task automatic stop_clk();
+    clk_hold = 1'b1;
+    wait (clk_held);
+  endtask
+
+  task automatic start_clk(input realtime grid);
+    clk_grid = grid;
+    clk_hold = 1'b0;
+  endtask
+
+  function automatic bit at_ring_edge(input realtime expected);
+    return ring_rise_at > expected - 0.002 && ring_rise_at < expected + 0.002;
+  endfunction
+
+  // Both resets, ring first, as at power-up
+  task automatic power_up();
+    rst_n = 1'b0;
+    assert_ring_reset();
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    release_core_reset();
+  endtask
+
+  task automatic apply_delay(input logic [31:0] delay);
+    ring_write(ADDR_DELAY, delay);
+    ring_write(ADDR_APPLY, 32'h0);
+    wait_idle(ADDR_APPLY);
+  endtask
+
+  // E: a core reset that ends before the ring side has taken it at an
+  // edge. Three transfers leave the apply request toggle at 1, and one
+  // command and one fetch leave theirs at 1, so a core end that opens
+  // before the ring side clears them takes each a second time.
+  task automatic short_core_reset(input real fall_after, input real length);
+    logic [31:0] status;
+    logic [31:0] delay;
+    realtime     ring_edge;
+    start_case(SCENARIO_E, $sformatf("rst_n low %.1f ns from %.1f ns after a ring_clk edge", length, fall_after));
+
+    power_up();
+    ring_read(ADDR_APPLY, status);
+    if (status[15:8] !== 8'd1) missed($sformatf("APPLY reads %08x after power-up", status));
+    apply_delay(32'd40);
+    apply_delay(32'd60);
+    ring_read(ADDR_APPLY, status);
+    if (status[15:8] !== 8'd3 || dut.u_ring.apply_request !== 1'b1) begin
+      missed($sformatf("APPLY reads %08x after two applies, request toggle %b", status, dut.u_ring.apply_request));
     end
+
+    // One command and one fetch before the reset
+    command_takes = 0;
+    fetch_takes = 0;
+    ring_write(ADDR_HISTORY_CMD, 32'h2);
+    wait_idle(ADDR_HISTORY_CMD);
+    ring_write(ADDR_FETCH, 32'h2);
+    wait_idle(ADDR_FETCH);
+    if (command_takes != 1 || fetch_takes != 1 || dut.u_ring.command_request !== 1'b1
+        || dut.u_ring.fetch_request !== 1'b1) begin
+      missed($sformatf("the command was taken %0d times and the fetch %0d times before the reset",
+                       command_takes, fetch_takes));
+    end
+
+    // DELAY 80 waits in the shadow (release 1.6.1 stores 63)
+    ring_write(ADDR_DELAY, 32'd80);
+    ring_read(ADDR_DELAY, delay);
+    if (delay !== ($bits(dut.u_ctrl.cfg_delay) == 6 ? 32'd63 : 32'd80)) missed($sformatf("DELAY reads %0d", delay));
+
+    // clk edges at R0 + 0.25 ns + k * period
+    stop_clk();
+    @(posedge ring_clk);
+    ring_edge = ring_rise_at + RING_PERIOD;
+    start_clk(ring_edge + 0.25);
+    @(posedge ring_clk);
+    if (!at_ring_edge(ring_edge) || ring_side_closed !== 1'b0) missed("R0 was not a ring_clk edge with the link up");
+
+    #(fall_after);
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+    wait_landed();
+    repeat (10) @(posedge ring_clk);
+
+    ring_read(ADDR_APPLY, status);
+    check(status[15:8] == 8'd4, $sformatf("APPLY counts %0d transfers after the reset, not 4", status[15:8]));
+    check(dut.u_ctrl.cfg_delay == delay, $sformatf("DELAY %0d is in force, not %0d", dut.u_ctrl.cfg_delay, delay));
+    check(command_takes == 1, $sformatf("the core took the history command %0d times", command_takes));
+    check(fetch_takes == 1, $sformatf("the core served the fetch %0d times", fetch_takes));
+  endtask
+
+  // With LOCK length 1 and a threshold that the random symbols keep
+  // crossing, the loop soon loses lock at a step. adv_en is then held low,
+  // which keeps any later loss from setting the flag again.
+  localparam logic [31:0] LOCK_FRAGILE = 32'h0001_0040;
+
+  task automatic lose_lock();
+    ring_write(ADDR_LOCK, LOCK_FRAGILE);
+    ring_write(ADDR_APPLY, 32'h0);
+    wait_idle(ADDR_APPLY);
+    @(negedge clk);
+    adv_en = 1'b1;
+    for (int cycle = 0; cycle < 4000 && dut.u_history.lost !== 1'b1; cycle++) @(posedge clk);
+    @(negedge clk);
+    adv_en = 1'b0;
+    repeat (2) @(posedge clk);
+    if (dut.u_history.lost !== 1'b1) missed("the loop did not lose lock");
+  endtask
+
+  // F: a ring reset just after the node takes a status fetch (kind 1).
+  // The core must not copy the word, since the ring side would drop it
+  // and with it a lost flag that the copy clears.
+  task automatic ring_reset_at_fetch(input real clk_after);
+    logic [31:0] status;
+    logic [31:0] word;
+    realtime     ring_edge;
+    start_case(SCENARIO_F, $sformatf("clk edges %.2f ns after the ring_clk edge", clk_after));
+
+    lose_lock();
+
+    // An even number of fetches since the link last opened, so that both
+    // toggles rest at 0
+    if (dut.u_ring.fetch_request !== 1'b0) begin
+      ring_write(ADDR_FETCH, 32'h2);
+      wait_idle(ADDR_FETCH);
+    end
+
+    // The write is decoded one ring_clk edge before R0, and the node takes
+    // it at R0
+    stop_clk();
+    @(posedge ring_clk);
+    ring_edge = ring_rise_at + 2 * RING_PERIOD;
+    ring_push(OP_WRITE, ADDR_FETCH, 32'h1);
+    start_clk(ring_edge + clk_after);
+    wait_decode(ADDR_FETCH);
+    @(posedge ring_clk);
+    #0.001;
+    if (!at_ring_edge(ring_edge) || dut.u_ring.fetch_busy !== 1'b1 || dut.u_ring.fetch_request !== 1'b1
+        || dut.u_ctrl.fetch_ack !== 1'b0 || dut.u_history.lost !== 1'b1 || dut.u_ring.link_reset !== 1'b0) begin
+      missed("the node had not taken the status fetch at R0 with lost set");
+    end
+    status_copies = 0;
+    fetch_ack_changes = 0;
+    lost_falls = 0;
+
+    #(0.3 - 0.001);
+    assert_ring_reset();
+    #20.0;
+    ring_rst_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+
+    check(status_copies == 0, $sformatf("the core copied the status word %0d times", status_copies));
+    check(fetch_ack_changes == 0, $sformatf("the fetch acknowledge changed %0d times", fetch_ack_changes));
+    check(dut.u_history.lost === 1'b1 && lost_falls == 0, "lost was cleared");
+
+    // First status word after the release
+    ring_write(ADDR_FETCH, 32'h1);
+    wait_idle(ADDR_FETCH);
+    ring_read(ADDR_FETCH, status);
+    ring_read(ADDR_FETCH_DATA_LO, word);
+    check(status[3:0] == 4'b0010, $sformatf("the first status fetch after the ring reset ends with FETCH %08x", status));
+    check(word[4] === 1'b1, $sformatf("the first status word after the ring reset reads lost %b", word[4]));
+  endtask
+
+  // G: rst_n falls 30 ps before a clk edge E while the recorder writes near
+  // the end of the memory. With spread, adv_q and the loop start counter
+  // (acc_run) take the reset 60 ps after the recorder's address register:
+  // a force over E keeps their values from before E, and at the edge after
+  // E they take the reset as usual.
+  logic [63:0] memory_before [256];
+  logic        held_adv_q;
+  logic [5:0]  held_loop_start;
+
+  task automatic uneven_core_reset(input bit spread);
+    int          depth;
+    int          address;
+    int          differing;
+    logic [63:0] record;
+    realtime     edge_at;
+    bit          reached;
+    start_case(SCENARIO_G, spread ? "adv_q and the loop start counter 60 ps late" : "no spread");
+    depth = $size(dut.u_history.u_sram.u_macro.memory);
+
+    // Arm to restart at address 0, then one wrap, so that word 0 holds a
+    // record of the second pass
+    ring_write(ADDR_HISTORY_CMD, 32'h2);
+    wait_idle(ADDR_HISTORY_CMD);
+    @(negedge clk);
+    adv_en = 1'b1;
+    reached = 1'b0;
+    for (int cycle = 0; cycle < 4 * depth && !reached; cycle++) begin
+      @(posedge clk);
+      #0.001;
+      reached = dut.u_history.write_enable === 1'b1 && dut.u_history.record_count >= depth
+                && dut.u_history.write_address == depth - 2;
+    end
+    if (!reached || dut.u_ctrl.cfg_decimation !== 8'd0) missed("the recorder never wrote word depth - 2 at decimation 0");
+
+    for (int word = 0; word < depth; word++) memory_before[word] = dut.u_history.u_sram.u_macro.memory[word];
+    if ($isunknown(memory_before[0]) || (memory_before[0][63:48] == 16'd0 && memory_before[0][31:16] == 16'd0)) begin
+      missed($sformatf("word 0 holds %016x, which a reset record could match", memory_before[0]));
+    end
+
+    // Reset 30 ps before E
+    edge_at = clk_next_rise;
+    #(edge_at - 0.030 - $realtime);
+    record = dut.u_history.u_sram.write_data;
+    address = dut.u_history.write_address;
+    if (dut.u_history.write_enable !== 1'b1) missed("the recorder was not writing as the reset fell");
+    rst_n = 1'b0;
+
+    if (spread) begin
+      #0.020;
+      held_adv_q = dut.u_ctrl.adv_q;
+      held_loop_start = dut.u_pll.step_count;
+      force dut.u_ctrl.adv_q = held_adv_q;
+      force dut.u_pll.step_count = held_loop_start;
+    end
+    #(edge_at + 0.020 - $realtime);
+    if (spread) begin
+      release dut.u_ctrl.adv_q;
+      release dut.u_pll.step_count;
+    end
+
+    // hp took the reset at E, adv_q and acc_run at E with no spread and
+    // at the edge after with it
+    if (dut.u_history.write_address !== '0 || dut.u_ctrl.adv_q !== spread || dut.u_history.acc_run !== spread) begin
+      missed($sformatf("after E hp %0d, adv_q %b, acc_run %b", dut.u_history.write_address, dut.u_ctrl.adv_q,
+                       dut.u_history.acc_run));
+    end
+    @(posedge clk);
+    #0.001;
+    if (dut.u_ctrl.adv_q !== 1'b0 || dut.u_history.acc_run !== 1'b0) missed("adv_q or acc_run kept on after E + 1");
+    repeat (2) @(posedge clk);
+    #0.001;
+
+    // Only the word at hp from before E may change, to the record of E's step
+    differing = 0;
+    for (int word = 0; word < depth; word++) begin
+      logic [63:0] expected;
+      expected = word == address ? record : memory_before[word];
+      if (dut.u_history.u_sram.u_macro.memory[word] !== expected) begin
+        differing++;
+        if (differing <= 3) begin
+          report($sformatf("%s, %s: history word %0d reads %016x, not %016x (hp before E %0d)", scenario_title[scenario],
+                           case_name, word, dut.u_history.u_sram.u_macro.memory[word], expected, address));
+        end
+      end
+    end
+    check(differing == 0, $sformatf("%0d history words changed other than as the record of E's step", differing));
+
     release_core_reset();
   endtask
 
@@ -507,6 +833,9 @@ module pnc_reset_edge_tb;
     static real clk_phases [4] = '{0.1, 0.3, 0.6, 0.9};
     static real ring_phases [2] = '{0.3, 0.7};
     static real command_phases [2] = '{0.3, 0.7};
+    static real short_falls [3] = '{0.3, 0.5, 1.0};
+    static real short_lengths [3] = '{1.0, 1.5, 2.5};
+    static real fetch_clk_offsets [2] = '{0.25, 0.65};
 
     // Bring-up, ring first
     repeat (10) @(posedge ring_clk);
@@ -535,6 +864,15 @@ module pnc_reset_edge_tb;
     @(negedge clk);
     adv_en = 1'b0;
     foreach (ring_phases[p]) core_reset_at_acknowledge(ring_phases[p]);
+
+    foreach (short_falls[f]) begin
+      foreach (short_lengths[l]) short_core_reset(short_falls[f], short_lengths[l]);
+    end
+
+    foreach (fetch_clk_offsets[c]) ring_reset_at_fetch(fetch_clk_offsets[c]);
+
+    uneven_core_reset(1'b1);
+    uneven_core_reset(1'b0);
 
     finish_run("");
   end
