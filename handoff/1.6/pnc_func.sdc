@@ -63,8 +63,8 @@ set_max_delay -ignore_clock_latency $ring_period -from [get_clocks clk] -to [uni
 set_false_path -hold -from [get_clocks clk] -to [unit_registers u_ring]
 
 # Port budgets count from the mean clock arrival at the port registers
-set core [list -clock clk -reference_pin [get_pins {u_slice[3].u_lane3.real_sum[1]$_DFF_P_/CLK}]]
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.ring_out_data[9]$_DFF_P_/CLK}]]
+set core [list -clock clk -reference_pin [get_pins {u_slice[2].u_lane0.real_sum[9]$_DFF_P_/CLK}]]
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.shadow_coef[12]$_SDFFE_PP0P_/CLK}]]
 set core_share [expr {0.4 * 888.889}]
 set ring_share [expr {0.4 * 5000}]
 
