@@ -89,35 +89,35 @@ pnc_15,core_area_um2,13060.6
 pnc_15,die_area_um2,13566
 pnc_15,excepted_endpoints,1065
 pnc_15,exceptions,14
-pnc_15,hold_slack_ns,0.008482
-pnc_15,logic_power_mw,26.6476
+pnc_15,hold_slack_ns,0.008492
+pnc_15,logic_power_mw,26.648
 pnc_15,max_delays_ns,15.8
 pnc_15,period_ns,0.8
-pnc_15,power_mw,76.9881
+pnc_15,power_mw,76.9885
 pnc_15,setup_slack_ns,0.026334
-pnc_15,synth_cells,35555
-pnc_15,timed_endpoints,25528
-pnc_15,wire_length_um,210946
+pnc_15,synth_cells,35557
+pnc_15,timed_endpoints,25530
+pnc_15,wire_length_um,211089
 pnc_16,bench_cycles,3507
 pnc_16,bench_loop_delay,6
 pnc_16,bench_steady_end_ns,3117.2
 pnc_16,bench_steady_start_ns,479
 pnc_16,bench_symbols_per_cycle,16
 pnc_16,bench_workload_steps,2969
-pnc_16,cell_area_um2,5821.31
+pnc_16,cell_area_um2,5831.68
 pnc_16,core_area_um2,10500.5
 pnc_16,die_area_um2,10954.1
 pnc_16,excepted_endpoints,1055
 pnc_16,exceptions,14
-pnc_16,hold_slack_ns,0.007487
-pnc_16,logic_power_mw,22.8944
+pnc_16,hold_slack_ns,0.008922
+pnc_16,logic_power_mw,22.9807
 pnc_16,max_delays_ns,15.8889
 pnc_16,period_ns,0.888889
-pnc_16,power_mw,70.1349
-pnc_16,setup_slack_ns,0.034461
-pnc_16,synth_cells,35684
+pnc_16,power_mw,70.2194
+pnc_16,setup_slack_ns,0.035213
+pnc_16,synth_cells,35409
 pnc_16,timed_endpoints,25428
-pnc_16,wire_length_um,181245
+pnc_16,wire_length_um,185959
 pnc_eco,bench_cycles,3507
 pnc_eco,bench_loop_delay,6
 pnc_eco,bench_steady_end_ns,3117.2

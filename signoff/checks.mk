@@ -79,6 +79,11 @@ check-clock-tree: $(CHECK_DEF)
 check-aspect: $(CHECK_DEF)
 	$(call layout_check,aspect,CHECK_DEF=$(CHECK_DEF))
 
+# Release 1.5.1's hold-off of the history write after a core reset's first
+# edge: RESET_SAMPLER names the register that takes rst at every edge
+check-reset-order: $(CHECK_DEF)
+	$(call layout_check,reset_order,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) RESET_SAMPLER='$(RESET_SAMPLER)')
+
 # Release 1.2's own checks, which the lists of 1.0 and 1.1 leave out: each
 # unit's cells inside its region, and the hand-off's clock and interface
 # timing against a base release's Liberty views. The views are read as they

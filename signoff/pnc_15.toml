@@ -69,7 +69,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_ctrl.u_sync_reset.stage"]
 modes = ["func"]
-reason = "core reset pin, released through the three-stage core reset synchronizer; past it the reset reaches registers only as their synchronous reset, and no memory enable or select of a register that it does not clear"
+reason = "core reset pin, released through the three-stage core reset synchronizer; past it the reset reaches registers only as their synchronous reset, and no memory enable or select of a register that it does not clear, the history memory's write also waiting for rst_seen, its copy taken at the edge before"
 
 [[crossing]]
 scheme = "reset"
@@ -80,9 +80,9 @@ reason = "ring reset pin, released through the two-stage ring reset synchronizer
 
 [[crossing]]
 scheme = "reset"
-from = ["u_ctrl.u_sync_reset.stage[2]", "u_ring.link_hold", "u_ring.u_sync_reset.stage[1]"]
+from = ["u_ctrl.u_sync_reset.stage[2]", "u_ring.link_hold", "u_ring.u_sync_core_reset.stage[1]", "u_ring.u_sync_reset.stage[1]"]
 modes = ["func"]
-reason = "each domain's reset sent to the other side, where it clears a local reset synchronizer; that side's channel registers take it whole at one edge, the ring side through the registered link_hold and the core's command pair through the registered link_up"
+reason = "each domain's reset sent to the other side, where it clears a local reset synchronizer at once; the channel registers take it whole at one edge, the ring side's through the registered link_hold and the core's command pair through the registered link_up"
 
 # Hand-off views of release 1.5
 [[rebuilt]]

@@ -17,12 +17,20 @@
 # Release 1.5.1 adds the reset mend. The history memory's write enable
 # takes a record step of its own, without the core reset (net3691); 1.4's
 # AND keeps feeding the recorder's state, where the reset wins anyway.
-# The ring's link reset (_46817_) takes the ring's own reset in place of
-# link_fault, so that a core reset reaches it only through link_hold; the
-# ring reset comes from its strong inverter (_38464_) through a spare, so
-# that the synchronizer's select (_08118_) drives no more than in 1.4.
-# core_down still reaches link_hold and the request toggles' clear. APPLY's status
-# bits take the link reset through their read terms.
+# rst_seen is a spare flop whose data pin sits on the core reset's root at
+# its synchronizer (_06787_), so that the reset reaches it ahead of every
+# register that a write reads. Both record steps take it: the write
+# enable's own, and 1.4's (_40777_), whose output net (_06793_) now comes
+# through a spare AND with it, since its inputs' nets have wiring on held
+# layers.
+# The ring side's link reset (_46817_) takes the ring's own reset in place
+# of link_fault, so that a core reset reaches its selects only through
+# link_hold; the ring reset comes from its strong inverter (_38464_)
+# through a spare, so that the synchronizer's select (_08118_) drives no
+# more than in 1.4. The core's link synchronizer takes link_fault or
+# link_hold from a spare of its own, at once, and its test bypass a
+# buffered copy, which keeps hold in shift. APPLY's status bits take the
+# ring side's link reset through their read terms.
 # The command halves' and the acknowledge's next values take link_up, a
 # spare flop holding the link's state (_39730_) from the edge before, and
 # the acknowledge's toggle is built anew without link_down in slice 3's
@@ -135,6 +143,22 @@ set metal_change {
   slice_3_2_inv1 A   _38464_                {not ring_rst, from its strong inverter}
   slice_3_2_inv1 Y   eco15_ring_rst         {ring_rst, for the link reset}
 
+  north_0_nor2   A   _13764_                {link_fault}
+  north_0_nor2   B   _13765_                {link_hold}
+  north_0_nor2   Y   eco15_link_reset_n     {no link reset, for the core's synchronizer}
+  slice_3_2_buf0 A   eco15_link_reset_n     {}
+  slice_3_2_buf0 Y   eco15_link_bypass_n    {the test bypass's copy, late for hold in shift}
+
+  north_2_flop0  D   _06787_                {core reset, at its synchronizer}
+  north_2_ao0    A1  eco15_record_step      {}
+  north_2_ao0    A2  spare_north_2_flop0_scan  {not rst_seen}
+  north_2_ao0    Y   eco15_record_write     {record step, no reset at the edge before}
+  north_1_nand1  A   eco15_step_raw         {1.4's record step}
+  north_1_nand1  B   spare_north_2_flop0_scan  {not rst_seen}
+  north_1_nand1  Y   eco15_step_held_n      {}
+  north_2_inv0   A   eco15_step_held_n      {}
+  north_2_inv0   Y   _06793_                {1.4's record step, no reset at the edge before}
+
   north_0_nand1  A   _25707_                {apply_queued}
   north_0_nand1  B   net558                 {not link_reset}
   north_0_nand1  Y   eco15_shown_queued_n   {APPLY bit 1, inverted}
@@ -148,7 +172,8 @@ set metal_sinks {
   {u_ctrl.fetch_word\[4\]$_DFFE_PP_}   D   eco15_word_4
   {u_ring.ring_out_data\[0\]$_DFF_P_}  D   eco15_id_bit
 
-  _40783_                              A   eco15_record_step
+  _40783_                              A   eco15_record_write
+  _40777_                              Y   eco15_step_raw
   _46817_                              A   eco15_ring_rst
   {u_ctrl.history_arm$_SDFF_PP0_}      D   eco15_arm_next
   {u_ctrl.history_trigger$_SDFF_PP0_}  D   eco15_trigger_next
@@ -156,6 +181,11 @@ set metal_sinks {
   _67753_                              B2  net558
   _67779_                              B1  eco15_shown_queued_n
   _67813_                              B2  eco15_apply_read_hold
+
+  {u_ctrl.u_sync_link_reset.stage\[0\]$_DFF_PN0_}  RESETN  eco15_link_reset_n
+  {u_ctrl.u_sync_link_reset.stage\[1\]$_DFF_PN0_}  RESETN  eco15_link_reset_n
+  {u_ctrl.u_sync_link_reset.stage\[2\]$_DFF_PN0_}  RESETN  eco15_link_reset_n
+  u_ctrl.u_sync_link_reset.u_select    A2  eco15_link_bypass_n
 }
 
 # Connects the change; returns the nets whose pins changed

@@ -110,8 +110,9 @@ metal-views: metal-final
 # proof's copy of the netlist (eco/metal/rename.py): under its spare name
 # the search took the RTL's flag for a constant, since its short runs never
 # reach a loss of lock, found no partner for the flop and ended undecided.
-# Release 1.5.1's spare flop for link_up is named the same way.
-METAL_EQUIV_NAMES := spare_north_1_flop0=u_history.lost$$_SDFFE_PP0P_ spare_north_0_flop0=u_ctrl.link_up$$_SDFF_PP0_
+# Release 1.5.1's spare flops for link_up and rst_seen are named the same way.
+METAL_EQUIV_NAMES := spare_north_1_flop0=u_history.lost$$_SDFFE_PP0P_ spare_north_0_flop0=u_ctrl.link_up$$_SDFF_PP0_ \
+  spare_north_2_flop0=u_history.rst_seen$$_DFF_P_
 
 metal-equiv: metal-synth metal-final
 	mkdir -p $(METAL_DIR)/equiv_input
@@ -132,10 +133,14 @@ $(METAL_PICTURES) &: $(METAL_FINAL) $(METAL_FLOW_DIR)/2_route.def eco/metal/pict
 	  -rd png=$(METAL_FLOW_DIR)/$(DESIGN)_metal.png -rd zoom_png=$(METAL_FLOW_DIR)/$(DESIGN)_metal_zoom.png \
 	  > $(METAL_FLOW_DIR)/logs/picture.log 2>&1
 
+# The spare flop that holds rst_seen
+METAL_RESET_SAMPLER := spare_north_2_flop0
+
 # Release 1.0's own checks on 1.5's layout and views, with 1.4's regions
-# and skew bound
+# and skew bound, and the reset order of rst_seen
 metal-checks: $(METAL_SRC)/done metal-gds metal-views
-	$(MAKE) --no-print-directory checks $(METAL_LEVEL) CHECK_LEVEL=pnc_15 OWN_CHECKS="$(SPEED_OWN_CHECKS)"
+	$(MAKE) --no-print-directory checks $(METAL_LEVEL) CHECK_LEVEL=pnc_15 OWN_CHECKS="$(SPEED_OWN_CHECKS) check-reset-order" \
+	  RESET_SAMPLER=$(METAL_RESET_SAMPLER)
 
 # Everything that release 1.5's sign-off reads
 metal: metal-synth metal-gds metal-views metal-report

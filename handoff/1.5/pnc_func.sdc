@@ -63,8 +63,8 @@ set_false_path -hold -from [get_clocks ring_clk] -to [unit_registers u_ctrl]
 set_max_delay -ignore_clock_latency $ring_period -from [get_clocks clk] -to [unit_registers u_ring]
 set_false_path -hold -from [get_clocks clk] -to [unit_registers u_ring]
 
-set core [list -clock clk -reference_pin [get_pins {u_slice[3].u_lane3.q_sin[7]$_DFF_P_/CLK}]]
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.shadow_coef[21]$_SDFFE_PP0P_/CLK}]]
+set core [list -clock clk -reference_pin [get_pins {u_slice[0].u_delay.read_data[19]$_DFF_P_/CLK}]]
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.fetch_kind[0]$_SDFFE_PP0P_/CLK}]]
 set core_period [get_property [get_clocks clk] period]
 set ring_period [get_property [get_clocks ring_clk] period]
 set core_share [expr {0.4 * $core_period}]
@@ -120,9 +120,9 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 # at the next edge, and at the other domain's synchronizer.
 # Release 1.4 also takes it through logic to the history memory's enables
 # and to selects of ring registers that it does not clear. Release 1.5.1
-# takes the core reset there through registers (link_hold, link_up); its
-# ring reset still reaches the transfer registers' load enable, whose
-# contents the core takes only after a new apply.
+# takes the core reset there through registers (rst_seen, link_hold,
+# link_up); its ring reset still reaches the transfer registers' load
+# enable, whose contents the core takes only after a new apply.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_cells u_ctrl.u_sync_reset.stage*]
 set_false_path -hold -from [get_ports rst_n] -to [get_cells u_ctrl.u_sync_reset.stage*]
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n] -to [get_cells u_ring.u_sync_reset.stage*]

@@ -63,8 +63,8 @@ set_max_delay -ignore_clock_latency $ring_period -from [get_clocks clk] -to [uni
 set_false_path -hold -from [get_clocks clk] -to [unit_registers u_ring]
 
 # Port budgets count from the mean clock arrival at the port registers
-set core [list -clock clk -reference_pin [get_pins {u_slice[3].u_lane3.q_sin[7]$_DFF_P_/CLK}]]
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.shadow_coef[21]$_SDFFE_PP0P_/CLK}]]
+set core [list -clock clk -reference_pin [get_pins {u_slice[0].u_delay.read_data[19]$_DFF_P_/CLK}]]
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.fetch_kind[0]$_SDFFE_PP0P_/CLK}]]
 set core_inputs [get_ports {adv_en rst_n sym_in* scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data* ring_node_id* scan_in[7]}]
 set core_outputs [get_ports {sym_out* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]

@@ -10,9 +10,9 @@
 # at the next edge, and at the other domain's synchronizer.
 # Release 1.4 also takes it through logic to the history memory's enables
 # and to selects of ring registers that it does not clear. Release 1.5.1
-# takes the core reset there through registers (link_hold, link_up); its
-# ring reset still reaches the transfer registers' load enable, whose
-# contents the core takes only after a new apply.
+# takes the core reset there through registers (rst_seen, link_hold,
+# link_up); its ring reset still reaches the transfer registers' load
+# enable, whose contents the core takes only after a new apply.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_cells u_ctrl.u_sync_reset.stage*]
 set_false_path -hold -from [get_ports rst_n] -to [get_cells u_ctrl.u_sync_reset.stage*]
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n] -to [get_cells u_ring.u_sync_reset.stage*]
