@@ -877,10 +877,14 @@ What changes for the hub:
   before is accepted and then cut by the reset, as the interface
   description says (Resets).
 - A core reset in the second half of a ``clk`` cycle that ends a
-  recording step keeps that step's record in the history memory.
+  recording step keeps that step's record in the history memory, and no
+  other word changes.
+- A core reset, however short, is followed by the automatic apply of the
+  shadows, and a ring reset stops a fetch whose copy is more than one
+  ``clk`` cycle away, as in 1.5 and 1.6.
 - Release 1.5.1's Liberty views are its own and match flat timing within
-  0.07 ps at every port (own check, run r50).
+  0.4 ps at every port (own check, run r57).
 - Release 1.6.1's timing views are its own, from a new layout: ``clk``
-  reaches the registers in 198.3 to 212.1 ps at SS (skew 13.8 ps) and
-  ``ring_clk`` in 97.6 to 99.8 ps (own clock tree check, run r51), so the
+  reaches the registers in 209.2 to 223.5 ps at SS (skew 14.3 ps) and
+  ``ring_clk`` in 95.2 to 97.8 ps (own clock tree check, run r56), so the
   hub balances its tree to 1.6.1's Liberty views.

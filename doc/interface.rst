@@ -623,9 +623,20 @@ that:
 
 - The history memory keeps its contents through a core reset. When the
   core reset's first ``clk`` edge ends a step at which the recorder takes
-  a record, that record is written at hp before hp and rc restart. In
-  release 1.6.1 this happens only when ``rst_n`` fell less than half a
-  ``clk`` period before that edge. Earlier releases drop the record.
+  a record, that record is written at hp before hp and rc restart, and no
+  other word changes, even when the reset reaches the recorder's registers
+  at slightly different moments. In release 1.6.1 the record is written
+  only when ``rst_n`` fell less than half a ``clk`` period before that
+  edge. In release 1.5.1 it is dropped when the reset reaches ``rst_seen``
+  in time for the edge before and the recorder only at this one, which
+  takes ``rst_n`` falling some tens of picoseconds before the edge before.
+  Earlier releases drop the record.
+- The core's end of the link closes at once with either reset, however
+  short, and opens only after the ring side has cleared its request
+  toggles. A short core reset is therefore followed by the automatic apply
+  of the shadows, and no command or fetch from before it is served twice.
+  A ring reset that begins more than one ``clk`` cycle before a fetch's
+  copy edge stops the copy.
 - The ring side acts on a core reset from the ``ring_clk`` edge after
   the one at which it registers it. From then on APPLY reads
   core_in_reset 1 with busy and queued 0. A write to APPLY, HISTORY_CMD or

@@ -2464,46 +2464,58 @@ through a register:
 - The history memory's write enable is ``adv_q && acc_run && !frozen``
   (and the decimation count at 0). ``adv_q`` is forced low at the edge
   after the reset's first, so the record of the step that ends at that
-  first edge is still written, and nothing after it. The reset's first
-  edge may find the registers that a write reads partly reset, so release
-  1.6.1 also holds the write off while ``rst_late``, ``rst`` taken at the
-  falling ``clk`` edge, is high: a write at a rising edge goes ahead only
-  if ``rst`` was low half a period before it. Its record at the reset's
-  first edge is then written only for a reset that falls in the last half
-  period before that edge.
-- The ring side's link reset takes the core reset through ``link_hold``
-  alone, the register that already holds ``link_fault`` for a cycle, and
-  no longer through ``link_fault`` itself. In release 1.6.1 the link reset
-  is ``link_hold``. In release 1.5.1 it is ``link_hold`` or the ring's own
-  reset, because 1.4's logic, which the metal-only change keeps, lets the
-  link reset stand in for the ring reset wherever both clear a register.
-  APPLY shows core_in_reset as ``core_down && link_reset``, and busy and
-  queued masked by ``!link_reset``, so that they never read 1 together.
+  first edge is still written, and nothing after it. That first edge may
+  find the registers that a write reads partly reset, for example hp
+  already at 0 while ``adv_q`` still holds 1, so the write at the edge
+  after must not happen either. Release 1.5.1 holds it off with
+  ``rst_seen``, ``rst`` taken at every rising edge by a register that the
+  reset's assertion reaches ahead of every register that a write reads.
+  The own check ``reset_order`` measures that lead on the routed layout
+  and asks for 20 ps at SS and at FF. A reset that reaches ``rst_seen`` in
+  time for one edge and the recorder only at the next drops the record of
+  the step that the next edge ends. Release 1.6.1 holds the write off
+  while ``rst_late``, ``rst`` taken at the falling ``clk`` edge, is high: a
+  write at a rising edge goes ahead only if ``rst`` was low half a period
+  before it. Its record at the reset's first edge is then written only for
+  a reset that falls in the last half period before that edge.
+- The link reset that the ring sends to the core, ``link_fault |
+  link_hold``, clears the core's link synchronizer, whose clear is
+  asynchronous. It rises with either reset at once, so the core takes
+  nothing from the link while the ring side's request toggles may still
+  change, whatever the length of the reset.
+- The ring side's own selects take the link's state from
+  ``link_reset_ring``, which takes a core reset through ``link_hold`` alone,
+  the register that already holds ``link_fault`` for a cycle. In release
+  1.6.1 ``link_reset_ring`` is ``link_hold``. In release 1.5.1 it is
+  ``link_hold`` or the ring's own reset, because 1.4's logic, which the
+  metal-only change keeps, lets the link reset stand in for the ring reset
+  wherever both clear a register. APPLY shows core_in_reset as
+  ``core_down && link_reset_ring``, and busy and queued masked by
+  ``!link_reset_ring``, so that they never read 1 together.
 - The core's history command channel sees ``link_down`` rise only in
   ``command_take``. The acknowledge and the command's two halves are
   cleared through ``link_up``, a register that holds the link's state from
-  the edge before, so a command taken at the edge at which a ring reset
+  the edge before, so a command taken at the edge at which a link reset
   arrives acts whole or not at all, and the acknowledge, cleared one edge
   later than before, never leaves a served request pending.
-- In release 1.6.1 ``rst_late`` has no scan twin and stays out of the
-  chains with the synchronizers' flops.
+- ``rst_late`` (1.6.1) has no scan twin and stays out of the chains with
+  the synchronizers' flops. ``rst_seen`` (1.5.1) is a spare scan flop and
+  stays in its chain.
 
 The reference model writes the record of a step that a reset ends
 (``core_reset`` with ``ends_step``), and the case generator sets it for
 every reset that the bench asserts in an enabled cycle (0.3 period before
 its closing edge, which is in the second half, so that both releases
 write). Release 1.5.1 is, like 1.5, a metal-only change of release 1.4's
-layout on its spare cells: the mend adds sixteen spare cells and eight moved
-pins to 1.5's change, and 1.4's clock tree stays as it is, so 1.5.1 has
-no falling-edge copy of the reset. In 1.5.1 a reset that reaches the
-recorder's registers unevenly at its first edge (``adv_q`` and ``acc_run``
-late, hp or a field of the record early) can still let the edge after
-write a partly reset record, or write at a partly reset address; the
-memory's pins never move between edges. A ring reset in 1.5.1 still
-reaches the transfer registers' load enable between two edges, as in 1.5,
-so its first edge may leave them mixed. The core never loads them then:
-its end closes at once with the link reset, and opens again only after
-the request toggles are cleared, and the next apply loads the transfer
-registers anew. Release 1.6.1 is a new layout of 1.6's patched RTL in
-1.6's outline, with 1.6's floorplan, grid and flow. The targets are those
-of 1.5 and 1.6.
+layout on its spare cells: the mend adds 22 spare cells and 13 moved pins
+to 1.5's change, and 1.4's clock tree stays as it is, which is why its
+hold-off register takes the rising edge. A ring reset in 1.5.1 still
+reaches the transfer registers' load enable and the fetch channel's
+selects between two edges, as in 1.5, so its first edge may leave them
+mixed. Every register that the fetch selects choose between is cleared by
+the ring reset at the edge after. The core never loads the transfer
+registers then: its end closes at once with the link reset, and opens
+again only after the request toggles are cleared, and the next apply
+loads the transfer registers anew. Release 1.6.1 is a new layout of 1.6's
+patched RTL in 1.6's outline, with 1.6's floorplan, grid and flow. The
+targets are those of 1.5 and 1.6.
